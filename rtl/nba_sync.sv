@@ -1,0 +1,17 @@
+// Two-flop synchronizer
+
+module nba_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+
+  // sample, then settle
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q <= first_stage;
+  end
+
+endmodule
