@@ -1,0 +1,92 @@
+# Salak-NBA top, functional mode
+
+# core clock
+set period 689.6
+create_clock -name core_clk -period $period [get_ports core_clk]
+
+# cfg clock
+# Define cfg_clk on the leaf output of the cfg clock gate, which passes every second core_clk pulse.
+# The gate keeps core_clk's high phase, so the clock is high from edge 1 to edge 2 and rises again at edge 5.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk \
+    -edges {1 2 5} [get_pins {u_clock_reset.u_cfg_gate.u_icg/GCLK}]
+
+# uncertainty
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# Hold test_mode and scan_en low, so that only the functional arms of the scan muxes and clock gates are timed.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set cfg [at_mean_arrival cfg_clk]
+set half [expr {0.5 * $period}]
+
+# row bursts
+set row_inputs [get_ports {row_valid* row_last* row_data*}]
+set row_outputs [get_ports {row_credit* row_open*}]
+set_input_delay {*}$core -min 0 $row_inputs
+set_input_delay {*}$core -max 310 $row_inputs
+set_output_delay {*}$core -min 0 $row_outputs
+set_output_delay {*}$core -max $half $row_outputs
+
+# ingress
+set ingress_inputs [get_ports {ingress_valid ingress_data* ingress_user}]
+set ingress_outputs [get_ports ingress_ready]
+set_input_delay {*}$core -min 0 $ingress_inputs
+set_input_delay {*}$core -max 275 $ingress_inputs
+set_output_delay {*}$core -min 0 $ingress_outputs
+set_output_delay {*}$core -max 275 $ingress_outputs
+
+# egress
+set egress_inputs [get_ports egress_ready]
+set egress_outputs [get_ports {egress_valid egress_data* egress_user*}]
+set_input_delay {*}$core -min 0 $egress_inputs
+set_input_delay {*}$core -max 275 $egress_inputs
+set_output_delay {*}$core -min 0 $egress_outputs
+set_output_delay {*}$core -max 275 $egress_outputs
+
+# AXI4-Lite on cfg_clk
+set axil_inputs [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb* axil_bready
+    axil_arvalid axil_araddr* axil_rready}]
+set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp* axil_arready axil_rvalid
+    axil_rdata* axil_rresp* axil_irq}]
+set_input_delay {*}$cfg -min 0 $axil_inputs
+set_input_delay {*}$cfg -max 620 $axil_inputs
+set_output_delay {*}$cfg -min 0 $axil_outputs
+set_output_delay {*}$cfg -max 620 $axil_outputs
+
+# cfg phase
+set_output_delay {*}$core -min 0 [get_ports cfg_phase]
+set_output_delay {*}$core -max $half [get_ports cfg_phase]
+
+# test ports
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -min 0 $test_inputs
+set_input_delay {*}$core -max $half $test_inputs
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_output_delay {*}$core -max $half [get_ports scan_out*]
+
+# reset synchronizers
+set core_reset_stage [get_pins {u_clock_reset.u_core_sync.first_stage*/D}]
+set cfg_reset_stage [get_pins {u_clock_reset.u_cfg_sync.first_stage*/D}]
+# Bound core_rst_n to its first synchronizer stage by one core_clk period, since the pin is asynchronous.
+set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stage
+# Drop the hold check on the same path, because the pin has no clock to hold against.
+set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_stage
+# Bound cfg_rst_n to its first synchronizer stage by one core_clk period, since the pin is asynchronous.
+set_max_delay $period -ignore_clock_latency -from [get_ports cfg_rst_n] -to $cfg_reset_stage
+# Drop the hold check on the same path, because the pin has no clock to hold against.
+set_false_path -hold -from [get_ports cfg_rst_n] -to $cfg_reset_stage
