@@ -357,7 +357,8 @@ low are its data beats.
 A header with a target of 5 or more or a mask of zero is an ingress header error:
 it sets ``ERROR.INGRESS_HEADER`` and its ``N`` data beats are accepted and
 dropped. A header that arrives where a data beat is expected ends the previous
-packet early and is also a header error. A data beat with no header before it is
+packet early, sets ``ERROR.INGRESS_HEADER``, and then starts its own packet as
+usual. A data beat with no header before it is
 dropped with the same error. The header and data beats of one packet reach the
 member slices in order; packets reach a slice in the order of their headers.
 
@@ -512,19 +513,38 @@ Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may change at any time. Each
-is taken through a two-flop synchronizer on ``core_clk``; the domain is in reset
-from the second edge after the pin falls until the second edge after it rises.
-Past the synchronizers every register resets synchronously. Every clock gate is
-open while its domain is in reset, and ``cfg_clk`` keeps running through a reset
-of either domain alone. The divider phase is cleared only while both domains are
-in reset.
+is taken through a two-flop synchronizer on ``core_clk``. Past the synchronizers
+every register resets synchronously. Every clock gate is open while its domain
+is in reset, and ``cfg_clk`` keeps running through a reset of either domain
+alone. The divider phase is cleared only while both domains are in reset.
 
-No port accepts a transfer while the logic behind it is in reset:
-``ingress_ready``, ``ld_ready``, ``res_ready``, ``row_credit`` and ``row_open``
-are low in every cycle in which their domain is in reset, and ``egress_valid`` is
-low. The AXI4-Lite ready outputs (``axil_awready``, ``axil_wready``,
-``axil_arready``) and ``axil_bvalid``, ``axil_rvalid`` and ``axil_irq`` are low
-while the cfg domain is in reset.
+Each part of a domain is in reset for a window of cycles that follows the
+synchronizer by a fixed number of register stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - In reset
+   * - core logic of the top (ingress, distribution, collector, egress)
+     - from the second ``core_clk`` edge after ``core_rst_n`` falls to the
+       second edge after it rises
+   * - slices and ring stops
+     - one ``core_clk`` cycle later than the core logic of the top, because
+       the reset passes the register stage below each slice; at a slice's own
+       port, in every cycle in which its ``core_rst_n`` input is low
+   * - register block
+     - in every ``cfg_clk`` cycle that follows a ``cfg_clk`` edge at which it
+       sampled the synchronized ``cfg_rst_n`` low, that is from the first
+       ``cfg_clk`` edge after the second ``core_clk`` edge after the pin falls,
+       to the first ``cfg_clk`` edge after the second edge after it rises
+
+No port accepts a transfer while the logic behind it is in reset.
+``ingress_ready`` is low and ``egress_valid`` is low while the core logic of the
+top is in reset. ``ld_ready``, ``res_ready``, ``row_credit`` and ``row_open``
+are low while the slice behind them is in reset. The AXI4-Lite ready outputs
+(``axil_awready``, ``axil_wready``, ``axil_arready``) and ``axil_bvalid``,
+``axil_rvalid`` and ``axil_irq`` are low while the register block is in reset.
 
 Reset of the core domain alone:
 
