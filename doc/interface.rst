@@ -147,11 +147,13 @@ Slice memories
 Every memory is single-ported. Where requests meet on one memory, the fixed
 priority is: the running operation first, then the row stager, then the load
 port. The stager writes only the half that no consumer holds, so its writes never
-meet a read. A load waits, with ``ld_ready`` low, for as long as the running
-operation uses its target memory: ``T[e]`` during projection and score,
-``T[0]`` during value projection, ``VW[OP_VW_SEL]`` during value projection and
-score times value, and ``ST`` during score times value. A load to any other
-memory proceeds during an operation. No memory is accessed twice in one cycle.
+meet a read. A load whose target memory the running operation uses waits in the
+slice's one-beat load buffer, with ``ld_ready`` low, until the operation has
+ended. The operation uses ``T[e]`` during projection and score, ``T[0]`` during
+value projection, ``VW[OP_VW_SEL]`` during value projection and score times
+value, and ``ST`` during score times value. A load to any other memory proceeds
+during an operation. A waiting beat holds back every later beat, so loads reach
+the memories in the order sent. No memory is accessed twice in one cycle.
 
 Row-burst port (per slice)
 --------------------------
@@ -244,7 +246,9 @@ high. ``ld_user[8:6]`` is the target and ``ld_user[5:0]`` the beat address.
      - 32
      - eight 32-bit words ``8a + m``, word ``m`` in bits ``[32m+31:32m]``
 
-A slice takes a beat only when it can write all of its words. Targets 5 to 7 do
+``ld_ready`` is driven from a register and does not depend on ``ld_valid`` or
+``ld_user`` in the same cycle. A beat that the slice has taken is written in
+full before the next beat is taken. Targets 5 to 7 do
 not reach a slice (the ingress drops them). For target 4 the beat address is
 taken modulo 32.
 
@@ -529,10 +533,12 @@ synchronizer by a fixed number of register stages:
    * - core logic of the top (ingress, distribution, collector, egress)
      - from the second ``core_clk`` edge after ``core_rst_n`` falls to the
        second edge after it rises
-   * - slices and ring stops
-     - one ``core_clk`` cycle later than the core logic of the top, because
-       the reset passes the register stage below each slice; at a slice's own
-       port, in every cycle in which its ``core_rst_n`` input is low
+   * - ring stops and the register stage below each slice
+     - one ``core_clk`` cycle later than the core logic of the top
+   * - slices
+     - two ``core_clk`` cycles later than the core logic of the top; at a
+       slice's own port, in every cycle that follows an edge at which it
+       sampled its ``core_rst_n`` input low
    * - register block
      - in every ``cfg_clk`` cycle that follows a ``cfg_clk`` edge at which it
        sampled the synchronized ``cfg_rst_n`` low, that is from the first

@@ -1,0 +1,278 @@
+// Result collector and egress
+
+module nba_collector
+  import nba_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       test_mode,
+  input  logic                       start,
+  input  logic [1:0]                 mode,
+
+  // results from the slice ports
+  input  logic [SLICES-1:0]          res_valid,
+  output logic [SLICES-1:0]          res_ready,
+  input  logic [SLICES*RES_BITS-1:0] res_data,
+  input  logic [SLICES-1:0]          res_last,
+
+  // egress port
+  output logic                       egress_valid,
+  input  logic                       egress_ready,
+  output logic [CHUNK_BITS-1:0]      egress_data,
+  output logic [3:0]                 egress_user,
+
+  output logic                       hold,
+  output logic                       busy
+);
+
+  localparam int GROUP_SLOTS = CHUNK_BITS / LANE_BITS;
+
+  // Transport stages from each slice port to the egress at the notch east wall, about one per 230 um.
+  localparam int PIPE_STAGES [SLICES] = '{2, 1, 1, 0, 0, 0, 0, 1};
+
+  logic                  score_mode;
+
+  logic [SLICES-1:0]     beat_valid;
+  logic [SLICES-1:0]     beat_ready;
+  logic [RES_BITS-1:0]   beat_data [SLICES];
+  logic [SLICES-1:0]     beat_last;
+  logic [SLICES-1:0]     pipe_busy;
+
+  logic [SLICES-1:0][1:0][GROUP_SLOTS-1:0][LANE_BITS-1:0] group_word;
+  logic [SLICES-1:0][1:0][GROUP_SLOTS-1:0]                group_filled;
+  logic [SLICES-1:0]     group_valid;
+  logic [SLICES-1:0]     group_take;
+  logic [SLICES-1:0]     group_last;
+  logic [SLICES-1:0]     read_entry;
+  logic [SLICES-1:0]     packer_busy;
+
+  logic [SLICES-1:0]     priority_mask;
+  logic [SLICES-1:0]     request;
+  logic [SLICES-1:0]     masked_request;
+  logic [SLICES-1:0]     pick_from;
+  logic [SLICES-1:0]     next_onehot;
+  logic [2:0]            next_grant;
+  logic                  next_valid;
+  logic [2:0]            grant;
+  logic [SLICES-1:0]     grant_onehot;
+  logic                  grant_valid;
+  logic                  group_move;
+  logic [CHUNK_BITS-1:0] grant_data;
+  logic                  egress_in_ready;
+  logic                  egress_busy;
+
+  // latch the group layout at start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      score_mode <= 1'b0;
+    end else if (start) begin
+      score_mode <= (mode == MODE_SCORE);
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    localparam int STAGES = PIPE_STAGES[k];
+
+    logic [STAGES:0]      stage_valid;
+    logic [STAGES:0]      stage_ready;
+    logic [RES_BITS:0]    stage_data [STAGES+1];
+    logic [STAGES:0]      stage_busy;
+
+    logic [1:0]           full;
+    logic [1:0]           last;
+    logic                 write_select;
+    logic                 read_select;
+    logic [2:0]           index;
+    logic                 accept;
+    logic                 group_end;
+    logic [LANE_BITS-1:0] even_value;
+    logic [LANE_BITS-1:0] odd_value;
+    logic [GROUP_SLOTS-1:0] hit;
+
+    // carry results towards the egress
+    assign stage_valid[0] = res_valid[k];
+    assign res_ready[k] = stage_ready[0];
+    assign stage_data[0] = {res_last[k], res_data[k*RES_BITS +: RES_BITS]};
+    assign stage_busy[0] = 1'b0;
+
+    for (genvar s = 0; s < STAGES; s++) begin : g_stage
+      nba_skid #(
+        .WIDTH (RES_BITS + 1)
+      ) u_stage (
+        .clk       (clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .in_valid  (stage_valid[s]),
+        .in_ready  (stage_ready[s]),
+        .in_data   (stage_data[s]),
+        .in_need   (1'b1),
+        .out_valid (stage_valid[s+1]),
+        .out_ready (stage_ready[s+1]),
+        .out_data  (stage_data[s+1]),
+        .occupied  (stage_busy[s+1])
+      );
+    end
+
+    assign beat_valid[k] = stage_valid[STAGES];
+    assign stage_ready[STAGES] = beat_ready[k];
+    assign beat_data[k] = stage_data[STAGES][RES_BITS-1:0];
+    assign beat_last[k] = stage_data[STAGES][RES_BITS];
+    assign pipe_busy[k] = |stage_busy;
+
+    // pack results into two group buffers
+    assign beat_ready[k] = !full[write_select] && !rst;
+    assign accept = beat_valid[k] && beat_ready[k];
+    assign group_end = beat_last[k] || (index == (score_mode ? 3'd7 : 3'd3));
+
+    // Score beats keep the low 16 bits of each lane, other beats fill two slots.
+    assign even_value = score_mode ? {beat_data[k][LANE_BITS+15:LANE_BITS], beat_data[k][15:0]}
+                                   : beat_data[k][LANE_BITS-1:0];
+    assign odd_value = score_mode ? {beat_data[k][LANE_BITS+15:LANE_BITS], beat_data[k][15:0]}
+                                  : beat_data[k][RES_BITS-1:LANE_BITS];
+
+    for (genvar j = 0; j < GROUP_SLOTS; j++) begin : g_hit
+      assign hit[j] = score_mode ? (index == 3'(j)) : (index == 3'(j / 2));
+    end
+
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      // Slots that the group has not written read as zero, so the last group comes out zero-filled.
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          group_filled[k][e] <= '0;
+        end else if (accept && write_select == 1'(e)) begin
+          group_filled[k][e] <= (index == '0) ? hit : (group_filled[k][e] | hit);
+        end
+      end
+
+      for (genvar j = 0; j < GROUP_SLOTS; j++) begin : g_slot
+        logic                 slot_clk;
+        logic [LANE_BITS-1:0] stored;
+
+        nba_clock_gate u_slot_gate (
+          .clk         (clk),
+          .enable      ((accept && write_select == 1'(e) && hit[j]) || rst),
+          .test_enable (test_mode),
+          .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          stored <= (j % 2 == 0) ? even_value : odd_value;
+        end
+
+        assign group_word[k][e][j] = stored;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        full <= '0;
+        last <= '0;
+        write_select <= 1'b0;
+        read_select <= 1'b0;
+        index <= '0;
+      end else begin
+        if (accept && group_end) begin
+          full[write_select] <= 1'b1;
+          last[write_select] <= beat_last[k];
+          write_select <= !write_select;
+          index <= '0;
+        end else if (accept) begin
+          index <= index + 3'd1;
+        end
+        if (group_take[k]) begin
+          full[read_select] <= 1'b0;
+          read_select <= !read_select;
+        end
+      end
+    end
+
+    assign group_valid[k] = full[read_select];
+    assign group_last[k] = last[read_select];
+    assign read_entry[k] = read_select;
+    assign packer_busy[k] = (full != '0) || (index != '0);
+  end
+
+  // grant complete groups round robin
+  // Register the grant a cycle ahead of the group select to keep the arbiter off the select path.
+  // A slice whose group leaves sits out the next grant.
+  assign group_move = grant_valid && egress_in_ready;
+  assign request = group_valid & ~((group_move ? 8'b1 : 8'b0) << grant);
+
+  // Pick the lowest request above the last grant, else the lowest request.
+  assign masked_request = request & priority_mask;
+  assign pick_from = (masked_request != '0) ? masked_request : request;
+  assign next_onehot = pick_from & (~pick_from + 1'b1);
+  assign next_valid = (request != '0);
+
+  always_comb begin
+    next_grant = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      if (next_onehot[k]) begin
+        next_grant = next_grant | 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_valid <= 1'b0;
+      grant <= '0;
+      grant_onehot <= '0;
+      priority_mask <= '1;
+    end else if (!grant_valid || group_move) begin
+      grant_valid <= next_valid;
+      grant <= next_grant;
+      grant_onehot <= next_onehot;
+      if (next_valid) begin
+        priority_mask <= ~(next_onehot | (next_onehot - 1'b1));
+      end
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_take
+    assign group_take[k] = group_move && grant_onehot[k];
+  end
+
+  // select the granted group, slot by slot
+  always_comb begin
+    grant_data = '0;
+    for (int k = 0; k < SLICES; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        for (int j = 0; j < GROUP_SLOTS; j++) begin
+          if (grant_onehot[k] && read_entry[k] == 1'(e) && group_filled[k][e][j]) begin
+            grant_data[j*LANE_BITS +: LANE_BITS] = grant_data[j*LANE_BITS +: LANE_BITS] | group_word[k][e][j];
+          end
+        end
+      end
+    end
+  end
+
+  // register the egress
+  nba_skid #(
+    .WIDTH (CHUNK_BITS + 4)
+  ) u_egress (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .in_valid  (grant_valid),
+    .in_ready  (egress_in_ready),
+    .in_data   ({group_last[grant], grant, grant_data}),
+    .in_need   (1'b1),
+    .out_valid (egress_valid),
+    .out_ready (egress_ready),
+    .out_data  ({egress_user, egress_data}),
+    .occupied  (egress_busy)
+  );
+
+  // raise the ring hold
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= egress_valid && !egress_ready;
+    end
+  end
+
+  assign busy = (pipe_busy != '0) || (packer_busy != '0) || egress_busy;
+
+endmodule

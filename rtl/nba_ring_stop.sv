@@ -1,0 +1,117 @@
+// Ring stop
+
+module nba_ring_stop
+  import nba_pkg::*;
+#(
+  parameter logic [2:0] POSITION = 3'd0
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        test_mode,
+  input  logic                        hold,
+  input  logic                        place_turn,
+
+  // upstream hop register
+  input  logic                        in_valid,
+  input  logic [CHUNK_BITS-1:0]       in_data,
+  input  logic [2:0]                  in_source,
+  input  logic [4:0]                  in_head,
+  input  logic                        in_turn,
+
+  // offer from the slice
+  input  logic                        tx_valid,
+  output logic                        tx_ready,
+  input  logic [CHUNK_BITS-1:0]       tx_data,
+  input  logic [RING_TX_TAG_BITS-1:0] tx_tag,
+
+  // own hop register
+  output logic                        hop_valid,
+  output logic [CHUNK_BITS-1:0]       hop_data,
+  output logic [2:0]                  hop_source,
+  output logic [4:0]                  hop_head,
+  output logic                        hop_turn,
+  output logic                        turn_held
+);
+
+  logic has_turn;
+  logic offer_pass;
+  logic offer_chunk;
+  logic slot_free;
+  logic pass;
+  logic inject;
+  logic forward_valid;
+  logic hop_clk;
+  logic checking;
+
+  // decode the offer
+  assign has_turn = turn_held || in_turn;
+  assign offer_pass = tx_tag[6];
+  assign offer_chunk = tx_valid && !tx_tag[6];
+  assign slot_free = !in_valid || (in_source == POSITION);
+
+  // apply the turn rules in order
+  assign pass = has_turn && offer_pass;
+  assign inject = has_turn && offer_chunk && slot_free && !pass && !place_turn;
+  assign forward_valid = in_valid && (in_source != POSITION);
+
+  assign tx_ready = inject && !hold && !rst;
+
+  // move valid bits and the turn
+  // Place the turn at a score start even under hold, because the start is a single pulse.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hop_valid <= 1'b0;
+      hop_turn <= 1'b0;
+      turn_held <= (POSITION == 3'd0);
+    end else begin
+      if (!hold) begin
+        hop_valid <= inject || forward_valid;
+        hop_turn <= inject ? tx_tag[5] : pass;
+        turn_held <= inject ? !tx_tag[5] : has_turn && !pass;
+      end
+      if (place_turn) begin
+        hop_turn <= 1'b0;
+        turn_held <= (POSITION == 3'd0);
+      end
+    end
+  end
+
+  // move the chunk and its tag
+  nba_clock_gate u_hop_gate (
+    .clk         (clk),
+    .enable      (!hold || rst),
+    .test_enable (test_mode),
+    .gated_clk   (hop_clk)
+  );
+
+  always_ff @(posedge hop_clk) begin
+    hop_data <= inject ? tx_data : in_data;
+  end
+
+  // Reset the tag as well, so that an empty slot never selects on an unknown source.
+  always_ff @(posedge hop_clk) begin
+    if (rst) begin
+      hop_source <= '0;
+      hop_head <= '0;
+    end else if (inject) begin
+      hop_source <= POSITION;
+      hop_head <= tx_tag[4:0];
+    end else begin
+      hop_source <= in_source;
+      hop_head <= in_head;
+    end
+  end
+
+  // arm the checks at the first reset
+  // The flag stays unknown in four-state simulation until a reset is seen, which keeps the
+  // checks below off at power-up.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // check injection
+  assert property (@(posedge clk) !(checking === 1'b1) || rst || !tx_ready || slot_free);
+
+endmodule
