@@ -199,12 +199,13 @@ def check_scan(design, chains, report):
         for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block):
             inst = inst.replace("\\", "")
             net_at[(inst, pin)] = net
-            if inst == "PIN" and pin.startswith("scan_in") or pin in ("Y", "Q", "QN"):
+            if inst == "PIN" and pin.startswith("scan_in") or pin in ("Y", "Q", "QN", "scan_out"):
                 driver_of[net] = (inst, pin)
     scan_flops = [name for name, master in masters.items() if master.startswith("SDF")]
     outputs = sorted({name for name, *_ in design["pins"] if name.startswith("scan_out")})
     report.check("scan ports", len(outputs) == chains, f"{len(outputs)} scan outputs, want {chains}")
     seen = set()
+    blocks = set()
     for port in outputs:
         net = net_at.get(("PIN", port))
         length = 0
@@ -221,11 +222,16 @@ def check_scan(design, chains, report):
                 seen.add(inst)
                 length += 1
                 net = net_at.get((inst, "SI"))
+            elif master == "nba_slice":
+                blocks.add(inst)
+                net = net_at.get((inst, "scan_in"))
             elif re.match(r"(INV|BUF|HB)", master) or master.startswith("DLL"):
                 net = net_at.get((inst, "A")) or net_at.get((inst, "D"))
             else:
                 break
         report.check(f"chain {port}", reached is not None and length > 0, f"{length} flops from {reached or 'no scan input'}")
+    if blocks:
+        report.check("scan blocks", len(blocks) == chains, f"{len(blocks)} slices on the chains")
     report.check("scan flops", len(seen) == len(scan_flops), f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
 
 

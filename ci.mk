@@ -1,0 +1,32 @@
+# Continuous integration
+
+SIGNOFF := signoff
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(KIT_LEF)/asap7sc7p5t_DFF*.lef)
+MACRO_LEFS := $(wildcard $(KIT_LEF)/fakeram*.lef)
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks
+
+ci: ci-function ci-flow ci-early ci-checks
+
+# RTL, testbenches and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/nba_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/nba_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+
+# Full-size flow as far as it goes
+ci-flow: place-slice place-top
+
+# Constraints and taps on the placed layouts
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/nba_slice.toml --early $(SLICE_DIR)/placed.def --out build/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/nba_top.toml --early $(TOP_DIR)/placed.def --out build/signoff/ci_top_early
+
+# Floorplan, scan and Vt targets of the placed layouts
+ci-checks: ci-flow
+	python3 scripts/check_floorplan.py $(SLICE_DIR)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --settings $(TECH_DIR)/tech.tcl flow/slice/*.tcl --chains 1
+	python3 scripts/check_floorplan.py $(TOP_DIR)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
+	  --settings flow/top/*.tcl --chains 8
+	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
+	python3 scripts/vt_share.py $(TOP_DIR)/placed.def
