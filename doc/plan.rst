@@ -315,10 +315,13 @@ Clocks and modes
 
 There are two modes, ``func`` and ``shift``, and no clock is asynchronous.
 ``cfg_clk`` rises with every second rising edge of ``core_clk``, so the paths
-between the two clocks are synchronous and are timed as such. The gate's enable is
-the divider phase ORed with the power-on condition (both resets asserted), so the
-cfg registers see clock edges during any reset. Output ``cfg_phase`` gives the
-divided clock's phase at the boundary for an AXI4-Lite master on ``core_clk``.
+between the two clocks are synchronous and are timed as such. The gate's enable
+comes from one divider register that toggles in every ``core_clk`` cycle and is
+held clear while both resets are asserted. The gate then passes every pulse, so
+the cfg registers see clock edges during the power-on reset, and a reset of one
+domain alone leaves the divider running. Output ``cfg_phase`` is the same enable,
+so it gives the divided clock's phase at the boundary for an AXI4-Lite master on
+``core_clk`` in every case.
 
 The other clock gates (``nba_clock_gate``, an ICG cell behind a wrapper) stop
 an idle engine, the systolic array or the stager. Their enables are ORed with

@@ -14,7 +14,7 @@ module nba_clock_reset (
   logic core_rst_n_sync;
   logic cfg_rst_n_sync;
   logic both_reset;
-  logic phase;
+  logic skip_pulse;
 
   // synchronize the resets
   nba_sync u_core_sync (
@@ -34,21 +34,24 @@ module nba_clock_reset (
   assign both_reset = core_reset && cfg_reset;
 
   // toggle the divider phase
-  // Clear the phase only while both domains are in reset, so a reset of one domain leaves cfg_clk running.
+  // Clear the phase only while both domains are in reset, so a reset of one domain leaves
+  // cfg_clk running. Drive the gate enable and cfg_phase from this one register, so that
+  // cfg_phase also marks the extra cfg_clk edges in that reset and its port path starts
+  // at a register.
   always_ff @(posedge core_clk) begin
     if (both_reset) begin
-      phase <= 1'b0;
+      skip_pulse <= 1'b0;
     end else begin
-      phase <= !phase;
+      skip_pulse <= !skip_pulse;
     end
   end
 
-  assign cfg_phase = phase;
+  assign cfg_phase = !skip_pulse;
 
   // pass every second core_clk pulse
   nba_clock_gate u_cfg_gate (
     .clk         (core_clk),
-    .enable      (phase || both_reset),
+    .enable      (!skip_pulse),
     .test_enable (test_mode),
     .gated_clk   (cfg_clk)
   );
