@@ -49,8 +49,19 @@ module nba_fifo #(
   assign empty = (count == '0);
   assign full = (count == (POINTER_BITS + 1)'(DEPTH));
 
+  // arm the checks at the first reset
+  // The flag stays unknown in four-state simulation until a reset is seen,
+  // which keeps the checks below off at power-up.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // never overrun or underrun
-  assert property (@(posedge clk) disable iff (reset) !(push && full));
-  assert property (@(posedge clk) disable iff (reset) !(pop && empty));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(push && full));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(pop && empty));
 
 endmodule

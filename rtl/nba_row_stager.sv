@@ -6,7 +6,7 @@ module nba_row_stager
   input  logic                 clk,
   input  logic                 gated_clk,
   input  logic                 reset,
-  input  logic                 reset_next,
+  input  logic                 port_reset,
 
   // row-burst port
   input  logic                 row_valid,
@@ -96,7 +96,7 @@ module nba_row_stager
 
   // open after the quiet time
   always_ff @(posedge clk) begin
-    if (reset || reset_next) begin
+    if (reset) begin
       quiet_count <= '0;
       open_q <= 1'b0;
     end else if (!open_q) begin
@@ -134,7 +134,7 @@ module nba_row_stager
                     && (slots_used != SLOT_BITS'(BEAT_FIFO_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (reset || reset_next) begin
+    if (reset) begin
       credit_q <= 1'b0;
     end else begin
       credit_q <= credit_next;
@@ -245,14 +245,27 @@ module nba_row_stager
   end
 
   // drive outputs
+  // The registered reset masks credit and open in the first reset cycle,
+  // before the registers behind them clear.
   assign write_enable = write_q;
-  assign row_credit = credit_q && !reset_next;
-  assign row_open = open_q && !reset_next;
+  assign row_credit = credit_q && !port_reset;
+  assign row_open = open_q && !port_reset;
   assign row_error = error_q;
   assign busy = (credits_granted != credit_limit) || (slots_used != '0) || write_q || complete_q;
 
+  // arm the checks at the first reset
+  // The flag stays unknown in four-state simulation until a reset is seen,
+  // which keeps the checks below off at power-up.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // storage never overrun
-  assert property (@(posedge clk) disable iff (reset) !(beat_take && fifo_full && !fifo_pop));
-  assert property (@(posedge clk) disable iff (reset) !(fifo_pop && !busy));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(beat_take && fifo_full && !fifo_pop));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(fifo_pop && !busy));
 
 endmodule

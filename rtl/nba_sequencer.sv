@@ -5,7 +5,7 @@ module nba_sequencer
 (
   input  logic                           clk,
   input  logic                           reset,
-  input  logic                           reset_next,
+  input  logic                           port_reset,
 
   // control and status
   input  logic                           ctl_start,
@@ -120,7 +120,7 @@ module nba_sequencer
   logic [7:0]  target_use;
 
   // load port
-  logic                  load_pending;
+  logic                  load_writing;
   logic [2:0]            load_target;
   logic [7:0]            load_address;
 
@@ -232,7 +232,7 @@ module nba_sequencer
       end else if (op_finish) begin
         op_active <= 1'b0;
         op_running <= 1'b0;
-      end else if (op_active && !(load_pending && target_blocked[load_target])) begin
+      end else if (op_active && !(load_writing && target_blocked[load_target])) begin
         op_running <= 1'b1;
       end
     end
@@ -280,13 +280,14 @@ module nba_sequencer
   nba_slice_load u_load (
     .clk                 (clk),
     .reset               (reset),
-    .reset_next          (reset_next),
+    .port_reset          (port_reset),
     .ld_valid            (ld_valid),
     .ld_ready            (ld_ready),
     .ld_data             (ld_data),
     .ld_user             (ld_user),
+    .target_blocked      (target_blocked),
     .target_blocked_next (target_blocked_next),
-    .pending             (load_pending),
+    .write               (load_writing),
     .target              (load_target),
     .address             (load_address),
     .beat                (load_beat),
@@ -464,6 +465,17 @@ module nba_sequencer
   assign systolic_last = v0_last;
   assign systolic_group = v0_step[2:0];
 
+  // arm the checks at the first reset
+  // The flag stays unknown in four-state simulation until a reset is seen,
+  // which keeps the checks below off at power-up.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // arbitrate weight memories
   // The running operation reads only the half that no stager write
   // targets. Op reads and stager writes therefore never meet.
@@ -479,7 +491,7 @@ module nba_sequencer
       assign weight_write[engine][half] = stager_write && !operation_read;
 
       // one access a cycle
-      assert property (@(posedge clk) disable iff (reset) !(operation_read && stager_write));
+      assert property (@(posedge clk) !(checking === 1'b1) || reset || !(operation_read && stager_write));
     end
   end
 
@@ -502,7 +514,7 @@ module nba_sequencer
 
     assign operation_read = e0_valid || score_take
                          || ((engine == 0) && v0_valid && (op_mode == MODE_VALUE_PROJECTION));
-    assign load_write = load_pending && (load_target == 3'(engine));
+    assign load_write = load_writing && (load_target == 3'(engine));
     assign token_enable[engine] = operation_read || load_write;
     assign token_write[engine] = load_write && !operation_read;
 
@@ -519,7 +531,7 @@ module nba_sequencer
     end
 
     // one access a cycle
-    assert property (@(posedge clk) disable iff (reset) !(operation_read && load_write));
+    assert property (@(posedge clk) !(checking === 1'b1) || reset || !(operation_read && load_write));
   end
 
   // arbitrate value-weight memories
@@ -528,13 +540,13 @@ module nba_sequencer
     logic load_write;
 
     assign operation_read = v0_valid && (op_vw_sel == 1'(tile));
-    assign load_write = load_pending && (load_target == (TARGET_VALUE_WEIGHT_0 + 3'(tile)));
+    assign load_write = load_writing && (load_target == (TARGET_VALUE_WEIGHT_0 + 3'(tile)));
     assign value_weight_enable[tile] = operation_read || load_write;
     assign value_weight_write[tile] = load_write && !operation_read;
     assign value_weight_address[tile] = (load_write && !operation_read) ? load_address : v0_step;
 
     // one access a cycle
-    assert property (@(posedge clk) disable iff (reset) !(operation_read && load_write));
+    assert property (@(posedge clk) !(checking === 1'b1) || reset || !(operation_read && load_write));
   end
 
   // arbitrate the score tile
@@ -542,19 +554,19 @@ module nba_sequencer
   logic score_load;
 
   assign score_read = v0_valid && (op_mode == MODE_SCORE_TIMES_VALUE);
-  assign score_load = load_pending && (load_target == TARGET_SCORE_TILE);
+  assign score_load = load_writing && (load_target == TARGET_SCORE_TILE);
   assign score_enable = score_read || score_load;
   assign score_write = score_load && !score_read;
   assign score_address = (score_load && !score_read) ? load_address : v0_step;
 
-  assert property (@(posedge clk) disable iff (reset) !(score_read && score_load));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(score_read && score_load));
 
   // value result, read once and written once
   assign value_result_enable = (v0_valid && v0_first && !op_init) || systolic_done;
   assign value_result_write = systolic_done;
   assign value_result_address = op_vr_addr;
 
-  assert property (@(posedge clk) disable iff (reset) !(v0_valid && v0_first && systolic_done));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(v0_valid && v0_first && systolic_done));
 
   // collect results
   always_comb begin
@@ -574,7 +586,7 @@ module nba_sequencer
   nba_slice_result u_result (
     .clk            (clk),
     .reset          (reset),
-    .reset_next     (reset_next),
+    .port_reset     (port_reset),
     .reserve        (result_reserve),
     .write          (result_write),
     .write_reserved (!mode_score),
@@ -608,6 +620,6 @@ module nba_sequencer
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(latency_armed && latency_count > 4'd9));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(latency_armed && latency_count > 4'd9));
 
 endmodule

@@ -58,7 +58,7 @@ module nba_slice
 
   // slice reset
   logic slice_reset;
-  logic reset_next;
+  logic port_reset;
 
   // staging
   logic                  stager_clk;
@@ -130,14 +130,13 @@ module nba_slice
   logic        systolic_busy;
   logic [63:0] systolic_result;
 
-  // register the reset once
-  // The handshake outputs are also masked by the reset pin itself. They
-  // must be low in every cycle in which the pin is low, one cycle before
-  // the registered reset acts.
-  assign reset_next = !core_rst_n;
-
+  // register the reset
+  // Every output is driven from registers, so the pin reaches no port in
+  // the same cycle. The second copy only masks the handshake outputs, which
+  // keeps their paths to the port short while the first drives every register.
   always_ff @(posedge core_clk) begin
-    slice_reset <= reset_next;
+    slice_reset <= !core_rst_n;
+    port_reset <= !core_rst_n;
   end
 
   // scan is stitched in layout
@@ -155,7 +154,7 @@ module nba_slice
     .clk           (core_clk),
     .gated_clk     (stager_clk),
     .reset         (slice_reset),
-    .reset_next    (reset_next),
+    .port_reset    (port_reset),
     .row_valid     (row_valid),
     .row_last      (row_last),
     .row_data      (row_data),
@@ -178,7 +177,7 @@ module nba_slice
   nba_sequencer u_sequencer (
     .clk                    (core_clk),
     .reset                  (slice_reset),
-    .reset_next             (reset_next),
+    .port_reset             (port_reset),
     .ctl_start              (ctl_start),
     .ctl_mode               (ctl_mode),
     .ctl_rows               (ctl_rows),

@@ -5,7 +5,7 @@ module nba_slice_load
 (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic                    reset_next,
+  input  logic                    port_reset,
 
   // load port
   input  logic                    ld_valid,
@@ -13,11 +13,12 @@ module nba_slice_load
   input  logic [CHUNK_BITS-1:0]   ld_data,
   input  logic [LD_USER_BITS-1:0] ld_user,
 
-  // targets held by the operation from the next cycle
+  // targets held by the operation, now and from the next cycle
+  input  logic [7:0]              target_blocked,
   input  logic [7:0]              target_blocked_next,
 
   // memory writes
-  output logic                    pending,
+  output logic                    write,
   output logic [2:0]              target,
   output logic [7:0]              address,
   output logic [CHUNK_BITS-1:0]   beat,
@@ -25,19 +26,22 @@ module nba_slice_load
   output logic [31:0]             score_word
 );
 
+  logic       ready_q;
   logic       accept;
-  logic [7:0] target_ready;
+  logic [3:0] beat_words;
   logic [3:0] remaining;
   logic [3:0] remaining_next;
-  logic [3:0] beat_words;
   logic [2:0] word_index;
+  logic [2:0] word_index_next;
+  logic [2:0] target_next;
+  logic       write_next;
   logic [5:0] beat_address;
 
   // take a beat
-  // Ready is registered per target and selected by the incoming target.
-  // A beat is never taken for a memory that the operation holds.
-  assign ld_ready = target_ready[ld_user[8:6]] && !reset_next;
-  assign accept = ld_valid && ld_ready;
+  // Ready comes from a register and only looks at the beat already held,
+  // never at the incoming one, to keep the port free of input-to-output paths.
+  assign ld_ready = ready_q && !port_reset;
+  assign accept = ld_valid && ready_q && !reset;
 
   always_comb begin
     case (ld_user[8:6])
@@ -50,30 +54,35 @@ module nba_slice_load
     endcase
   end
 
-  // count words left to write
+  // write the held beat
+  // A beat whose memory the operation holds waits before its first word.
+  // Once started it runs to the end, and the operation waits for it.
+  assign write = (remaining != 4'd0) && ((word_index != 3'd0) || !target_blocked[target]);
+
   always_comb begin
-    remaining_next = remaining;
-    if (remaining != 4'd0) begin
-      remaining_next = remaining - 4'd1;
-    end
+    remaining_next = remaining - 4'(write);
+    word_index_next = word_index + 3'(write);
+    target_next = target;
     if (accept) begin
       remaining_next = beat_words;
+      word_index_next = '0;
+      target_next = ld_user[8:6];
     end
   end
+
+  // be ready when the buffer drains in the next cycle
+  assign write_next = (remaining_next != 4'd0)
+                   && ((word_index_next != 3'd0) || !target_blocked_next[target_next]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= '0;
+      word_index <= '0;
+      ready_q <= 1'b0;
     end else begin
       remaining <= remaining_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || reset_next) begin
-      target_ready <= '0;
-    end else begin
-      target_ready <= {8{remaining_next <= 4'd1}} & ~target_blocked_next;
+      word_index <= word_index_next;
+      ready_q <= (remaining_next == 4'd0) || ((remaining_next == 4'd1) && write_next);
     end
   end
 
@@ -83,9 +92,6 @@ module nba_slice_load
       beat <= ld_data;
       target <= ld_user[8:6];
       beat_address <= ld_user[5:0];
-      word_index <= '0;
-    end else if (remaining != 4'd0) begin
-      word_index <= word_index + 1'b1;
     end
   end
 
@@ -103,11 +109,20 @@ module nba_slice_load
   assign value_weight_word = beat[64*word_index[1:0] +: 64];
   assign score_word = beat[32*word_index +: 32];
 
-  assign pending = (remaining != 4'd0);
+  // arm the checks at the first reset
+  // The flag stays unknown in four-state simulation until a reset is seen,
+  // which keeps the checks below off at power-up.
+  logic checking;
 
-  // no transfer in reset
-  // The check ignores unknown values, which the ports carry before the
-  // first reset edge.
-  assert property (@(posedge clk) !bit'(reset && ld_valid && ld_ready));
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // a beat is written in full before the next is taken
+  assert property (@(posedge clk)
+    !(checking === 1'b1) || reset || !(accept && (remaining - 4'(write) != 4'd0)));
+  assert property (@(posedge clk) !(checking === 1'b1) || !(reset && ld_valid && ld_ready));
 
 endmodule

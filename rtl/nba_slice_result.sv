@@ -5,7 +5,7 @@ module nba_slice_result
 (
   input  logic                clk,
   input  logic                reset,
-  input  logic                reset_next,
+  input  logic                port_reset,
 
   // results from the engines and the array
   input  logic                reserve,
@@ -36,8 +36,10 @@ module nba_slice_result
   logic [FREE_BITS-1:0] free_entries;
 
   // hand over at the port
-  assign res_valid = output_valid && !reset_next;
-  assign pop = res_valid && res_ready;
+  // The registered reset masks valid in the first reset cycle, before the
+  // output register clears.
+  assign res_valid = output_valid && !port_reset;
+  assign pop = output_valid && !reset && res_ready;
 
   // bypass the storage when it is empty
   assign bypass = storage_empty && (!output_valid || pop);
@@ -60,7 +62,7 @@ module nba_slice_result
 
   // load the output register
   always_ff @(posedge clk) begin
-    if (reset || reset_next) begin
+    if (reset) begin
       output_valid <= 1'b0;
     end else begin
       output_valid <= storage_pop || (write && bypass) || (output_valid && !pop);
@@ -92,8 +94,19 @@ module nba_slice_result
   assign room = (free_entries != '0);
   assign pending = output_valid || !storage_empty;
 
+  // arm the checks at the first reset
+  // The flag stays unknown in four-state simulation until a reset is seen,
+  // which keeps the checks below off at power-up.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // never overfilled, no transfer in reset
-  assert property (@(posedge clk) disable iff (reset) !(write && !bypass && storage_full));
-  assert property (@(posedge clk) !bit'(reset && res_valid && res_ready));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(write && !bypass && storage_full));
+  assert property (@(posedge clk) !(checking === 1'b1) || !(reset && res_valid && res_ready));
 
 endmodule

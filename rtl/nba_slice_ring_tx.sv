@@ -172,8 +172,20 @@ module nba_slice_ring_tx
   assign ring_tx_data = entry_data[0];
   assign ring_tx_tag = {pass_q, entry_last[0], entry_head[0]};
 
+  // arm the checks at the first reset
+  // The flag stays unknown in four-state simulation until a reset is seen,
+  // which keeps the checks below off at power-up.
+  logic checking;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // chunks only while not passing
-  assert property (@(posedge clk) disable iff (reset) !(entry_valid[0] && pass_q));
-  assert property (@(posedge clk) disable iff (reset) !(inflight && !pop && entry_count == 2'(ENTRIES)));
+  assert property (@(posedge clk) !(checking === 1'b1) || reset || !(entry_valid[0] && pass_q));
+  assert property (@(posedge clk)
+    !(checking === 1'b1) || reset || !(inflight && !pop && entry_count == 2'(ENTRIES)));
 
 endmodule
