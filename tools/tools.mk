@@ -1,0 +1,18 @@
+# Tool commands
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR := laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulation
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_RUN = $(EQUIV) --config
