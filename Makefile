@@ -1,0 +1,112 @@
+# Salak-NBA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+THREADS ?= 8
+TECH_DIR := build/tech
+SLICE_DIR := build/nba_slice
+SLICE_SDC ?= constraints/nba_slice_func.sdc
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+-include flow/top.mk
+
+.PHONY: FORCE help tech synth-slice floorplan-slice grid-slice scan-slice \
+	place-slice cts-slice route-slice final-slice views-slice clean-slice
+
+help:
+	@echo "targets: tech synth-slice floorplan-slice grid-slice scan-slice place-slice"
+	@echo "         cts-slice route-slice final-slice views-slice clean-slice"
+	@echo "settings: THREADS=$(THREADS) SLICE_SDC=$(SLICE_SDC)"
+
+# Content signatures
+# A stage reruns when the content of its inputs changes, not their dates:
+# its signature file is rewritten only when the hashes differ.
+define signature
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# Technology set-up
+tech: $(TECH_DIR)/tech.tcl
+
+$(TECH_DIR)/tech.sig: FORCE
+	$(call signature,flow/tech/generate.tcl,$(FLOW_HOME))
+
+$(TECH_DIR)/tech.tcl: $(TECH_DIR)/tech.sig
+	tclsh flow/tech/generate.tcl $(TECH_DIR)
+
+# Slice sources
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nba_slice.json"))["files"]))')
+SLICE_ENV = DESIGN=nba_slice TECH_DIR=$(TECH_DIR) RESULT_DIR=$(SLICE_DIR) \
+	SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
+SLICE_COMMON := flow/common.tcl flow/scan.tcl $(TECH_DIR)/tech.tcl
+
+# Slice synthesis
+synth-slice: $(SLICE_DIR)/synth.v
+
+$(SLICE_DIR)/synth.sig: $(TECH_DIR)/tech.tcl FORCE
+	$(call signature,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(TECH_DIR)/tech.tcl,$(SYNTH))
+
+$(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.sig
+	$(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" $(SYNTH_RUN) 2>&1 | tee $(SLICE_DIR)/synth.log
+	@grep -h "FLOW-040" $(SLICE_DIR)/synth.log || true
+
+# Slice layout stages
+# Each stage reads the database of the one before and writes its own.
+define slice_stage
+$(SLICE_DIR)/$(1).sig: $(SLICE_DIR)/$(2) $(SLICE_COMMON) FORCE
+	$$(call signature,$(SLICE_DIR)/$(2) flow/slice/$(1).tcl $(SLICE_COMMON) $(3),$(PNR))
+
+$(SLICE_DIR)/$(1).odb: $(SLICE_DIR)/$(1).sig
+	$$(SLICE_ENV) $$(PNR_RUN) -log $(SLICE_DIR)/$(1).log flow/slice/$(1).tcl
+endef
+
+$(eval $(call slice_stage,floorplan,synth.v,$(SLICE_SDC)))
+$(eval $(call slice_stage,grid,floorplan.odb,))
+$(eval $(call slice_stage,scan,grid.odb,))
+$(eval $(call slice_stage,place,scan.odb,$(SLICE_SDC)))
+$(eval $(call slice_stage,cts,place.odb,$(SLICE_SDC)))
+$(eval $(call slice_stage,route,cts.odb,$(SLICE_SDC)))
+$(eval $(call slice_stage,final,route.odb,$(SLICE_SDC)))
+
+floorplan-slice: $(SLICE_DIR)/scan.odb
+grid-slice: $(SLICE_DIR)/grid.odb
+scan-slice: $(SLICE_DIR)/scan.odb
+place-slice: $(SLICE_DIR)/place.odb $(SLICE_DIR)/placed.png
+cts-slice: $(SLICE_DIR)/cts.odb
+route-slice: $(SLICE_DIR)/route.odb
+final-slice: $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.png $(SLICE_DIR)/placed.png
+
+# Slice timing views
+# Each corner is written in a session of its own, and the constraints
+# leave out the input drivers under TIMING_VIEWS.
+VIEW_CORNER_slow := ss
+VIEW_CORNER_fast := ff
+VIEW_CORNER_typical := tt
+views-slice: $(foreach view,slow fast typical,$(SLICE_DIR)/nba_slice_$(view).lib)
+
+.PRECIOUS: $(SLICE_DIR)/views_%.sig
+$(SLICE_DIR)/views_%.sig: $(SLICE_DIR)/final.odb FORCE
+	$(call signature,$(SLICE_DIR)/final.odb flow/slice/views.tcl $(SLICE_COMMON) $(SLICE_SDC),$*)
+
+$(SLICE_DIR)/nba_slice_%.lib: $(SLICE_DIR)/views_%.sig
+	$(SLICE_ENV) CORNER=$(VIEW_CORNER_$*) VIEW=$* TIMING_VIEWS=1 $(PNR_RUN) -log $(SLICE_DIR)/views_$*.log \
+	  flow/slice/views.tcl
+
+# Pictures
+# The layout tool draws none, so the open tool renders the DEF.
+$(SLICE_DIR)/placed.png: $(SLICE_DIR)/place.odb flow/picture.tcl
+	TECH_DIR=$(TECH_DIR) PICTURE_DEF=$(SLICE_DIR)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+$(SLICE_DIR)/final.png: $(SLICE_DIR)/final.odb flow/picture.tcl
+	TECH_DIR=$(TECH_DIR) PICTURE_DEF=$(SLICE_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+clean-slice:
+	rm -rf $(SLICE_DIR)
+include ci.mk

@@ -1,0 +1,124 @@
+# Layout set-up shared by the stages
+
+source $::env(TECH_DIR)/tech.tcl
+set design $::env(DESIGN)
+set result_dir $::env(RESULT_DIR)
+set sdc_file $::env(SDC_FILE)
+file mkdir $result_dir
+
+# Read the physical views
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+# Read timing views
+# With several corners each gets its own libraries; the SRAM views are
+# typical only and serve every corner.
+proc read_timing {corners} {
+  set ::session_corners $corners
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    foreach lib [concat $::cell_libs($corner) $::macro_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+}
+
+# Open the database of an earlier stage
+proc open_stage {stage {corners ss}} {
+  read_timing $corners
+  read_db $::result_dir/$stage.odb
+  puts "stage: opened $::result_dir/$stage.odb at corners $corners"
+}
+
+# Read constraints and wire values
+# With free_test set, the scan enable loses its case analysis, so that
+# shift paths are timed and get hold repair in the functional run. Test
+# mode stays held: freed, it would time the clock gates' test enables
+# against the functional clock.
+set test_ports {scan_en}
+proc read_constraints {{free_test 0}} {
+  read_sdc $::sdc_file
+  if {$free_test} {
+    unset_case_analysis [get_ports $::test_ports]
+  }
+  source $::rc_file
+  set_dont_use $::dont_use
+}
+
+# Time with the built tree
+# The constraints are read again once the tree stands and wires have
+# values, so that port budgets count from the mean clock arrival at the
+# registers as the layout has it.
+proc time_with_tree {{free_test 0}} {
+  set ::clock_tree_built 1
+  read_constraints $free_test
+  set_propagated_clock [all_clocks]
+}
+
+# Extract the routed wires for the timer
+# Each corner reads the SPEF by name; read once, the fast corner's hold
+# comes out a few ps off.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  if {[llength $::session_corners] > 1} {
+    foreach corner $::session_corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Save a stage
+proc save_stage {stage} {
+  write_db $::result_dir/$stage.odb
+  puts "stage: wrote $::result_dir/$stage.odb"
+}
+
+# Print setup and hold slack over all corners
+proc report_slack {stage} {
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set hold [sta::worst_slack -min]
+  set hold_tns [sta::total_negative_slack -min]
+  puts [format "slack: %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $stage $wns $tns $hold $hold_tns]
+  set inner [find_timing_paths -from [all_registers] -to [all_registers] -path_delay max -group_path_count 1]
+  if {[llength $inner] > 0} {
+    puts [format "slack: %s setup WNS between registers %.1f ps" $stage [get_property [lindex $inner 0] slack]]
+  }
+}
+
+# Report area use
+proc report_area {stage} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![string match "FILL*" [$master getName]] && ![string match "DECAP*" [$master getName]]} {
+      set cells [expr {$cells + $area}]
+      incr count
+    }
+  }
+  puts [format "area: %s %d cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.1f%%" \
+    $stage $count $cells $macros $core_area [expr {100.0 * ($cells + $macros) / $core_area}]]
+}

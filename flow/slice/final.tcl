@@ -1,0 +1,32 @@
+# Slice final views
+
+source flow/common.tcl
+open_stage route {ss ff}
+
+# Fill the rows
+filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# Write the layout
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+save_stage final
+write_def $result_dir/final.def
+write_verilog $result_dir/final.v
+write_abstract_lef -bloat_occupied_layers $result_dir/$design.lef
+write_gds -tech $klayout_tech -cells $cell_gds -allow_empty {fakeram.*} $result_dir/final.gds
+
+# Extract and time
+# The timer takes the extracted wires by SPEF. Timing uses the committed
+# constraints as they are, with the scan enable held.
+extract_for_timing $result_dir/final.spef
+time_with_tree
+report_slack final
+report_area final
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $result_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $result_dir/final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $result_dir/final_electrical.txt

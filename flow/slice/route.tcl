@@ -1,0 +1,50 @@
+# Slice routing
+
+source flow/common.tcl
+open_stage cts {ss ff}
+time_with_tree 1
+
+# Set routing layers
+# Signals use M2-M6 and clocks M4-M6; M1 carries only cell pins and rails.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# Route globally
+global_route -congestion_report_file $result_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+time_with_tree 1
+report_slack global
+
+# Repair on global routes
+repair_design
+repair_timing -setup -setup_margin 0
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 6
+set_dont_use $hold_cells
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack global_repaired
+report_area global_repaired
+
+# Route in detail
+detailed_route -output_drc $result_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] -verbose 1
+
+# Repair on extracted wires
+# Routed clock wires differ from their estimate, which spreads the tree,
+# so it is evened out first. The estimates also miss some hold at the
+# SRAM pins and ports, so the routed layout is extracted exactly and
+# repaired with the same 6 ps of hold in hand.
+set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
+set extract_args [list -ext_model_file $rcx_rules -exact]
+repair_clock_tree -max_skew 25 -extract_args $extract_args -route_args $route_args
+unset_dont_use $hold_cells
+repair_routed_timing -hold_margin 6 -extract_args $extract_args -route_args $route_args
+set_dont_use $hold_cells
+report_slack routed
+report_area routed
+check_wiring
+
+save_stage route

@@ -1,0 +1,119 @@
+# Top level flow
+
+TOP_DIR := build/nba_top
+TOP_SDC ?= constraints/nba_top_func.sdc
+TOP_VIEWS := $(TOP_DIR)/slice
+
+.PHONY: slice-views-top synth-top floorplan-top grid-top scan-top place-top cts-top \
+	route-top final-top clean-top
+
+# Top sources
+# The slice is hardened, so its RTL stays out and synthesis links its view.
+# Only the package, the clock gate and the synchronizer are shared.
+TOP_RTL := $(shell python3 -c 'import json; \
+	shared = {"rtl/nba_pkg.sv", "rtl/nba_clock_gate.sv", "rtl/nba_sync.sv"}; \
+	slice = set(json.load(open("designs/nba_slice.json"))["files"]) - shared; \
+	print(" ".join(f for f in json.load(open("design.json"))["files"] if f not in slice))')
+
+# Slice views
+# The slice flow's own views serve once it writes them. Until then the top
+# takes an abstract and a slow view of the slice's latest database.
+SLICE_LATEST := $(firstword $(wildcard $(foreach stage,final route cts place scan grid floorplan,build/nba_slice/$(stage).odb)))
+TOP_SLICE_LEF := $(firstword $(wildcard build/nba_slice/nba_slice.lef) $(TOP_VIEWS)/nba_slice.lef)
+TOP_SLICE_LIB := $(firstword $(wildcard build/nba_slice/nba_slice_slow.lib) $(TOP_VIEWS)/nba_slice_slow.lib)
+
+slice-views-top: $(TOP_VIEWS)/nba_slice_slow.lib
+
+$(TOP_VIEWS)/views.sig: FORCE
+	$(call signature,$(SLICE_LATEST) flow/top/slice_views.tcl constraints/nba_slice_func.sdc $(TECH_DIR)/tech.tcl,$(PNR))
+
+$(TOP_VIEWS)/nba_slice.lef $(TOP_VIEWS)/nba_slice_slow.lib $(TOP_VIEWS)/nba_slice_fast.lib &: $(TOP_VIEWS)/views.sig
+	for corner in ss ff; do \
+		TECH_DIR=$(TECH_DIR) VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_LATEST) \
+			THREADS=$(THREADS) SLICE_SDC=constraints/nba_slice_func.sdc TIMING_VIEWS=1 \
+			$(PNR_RUN) -log $(TOP_VIEWS)/views_$$corner.log flow/top/slice_views.tcl; \
+	done
+
+# Top synthesis
+# Synthesis reads the set-up through a small file that adds the slice's views
+# to the macro lists.
+TOP_ENV = DESIGN=nba_top RESULT_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
+	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
+
+synth-top: $(TOP_DIR)/synth.v
+
+# Views that the slice flow writes are no prerequisites here, so that the
+# top never starts the slice flow. Their content still enters the signatures.
+TOP_OWN_VIEWS := $(filter $(TOP_VIEWS)/%,$(TOP_SLICE_LEF) $(TOP_SLICE_LIB))
+
+$(TOP_DIR)/tech/tech.tcl: $(TECH_DIR)/tech.tcl $(TOP_OWN_VIEWS) FORCE
+	@mkdir -p $(dir $@)
+	@echo "source $(TECH_DIR)/tech.tcl" > $@.new
+	@echo "lappend macro_libs $(TOP_SLICE_LIB)" >> $@.new
+	@echo "lappend macro_lefs $(TOP_SLICE_LEF)" >> $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(TOP_DIR)/synth.sig: $(TOP_DIR)/tech/tech.tcl FORCE
+	$(call signature,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_DIR)/tech/tech.tcl $(TOP_SLICE_LIB),$(SYNTH))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sig
+	$(TOP_ENV) TECH_DIR=$(TOP_DIR)/tech RTL_FILES="$(TOP_RTL)" $(SYNTH_RUN) 2>&1 | tee $(TOP_DIR)/synth.log
+	@grep -c "^ *[A-Za-z0-9_]*_ASAP7_75t_[A-Z]* " $@ | sed 's/^/synth: cells /'
+
+# Top layout stages
+# Each stage reads the database of the one before and writes its own.
+TOP_COMMON := flow/top/setup.tcl $(TECH_DIR)/tech.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+
+define top_stage
+$(TOP_DIR)/$(1).sig: $(TOP_DIR)/$(2) $(TOP_OWN_VIEWS) FORCE
+	$$(call signature,$(TOP_DIR)/$(2) $(TOP_COMMON) $(3),$(PNR))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sig
+	$$(TOP_ENV) TECH_DIR=$(TECH_DIR) $$(PNR_RUN) -log $(TOP_DIR)/$(1).log flow/top/$(1).tcl
+endef
+
+$(eval $(call top_stage,floorplan,synth.v,flow/top/floorplan.tcl $(TOP_SDC)))
+$(eval $(call top_stage,grid,floorplan.odb,flow/top/grid.tcl flow/top/bumps.tcl))
+$(eval $(call top_stage,scan,grid.odb,flow/top/scan.tcl))
+$(eval $(call top_stage,place,scan.odb,flow/top/place.tcl flow/top/stitch.tcl $(TOP_SDC)))
+$(eval $(call top_stage,cts,place.odb,flow/top/cts.tcl $(TOP_SDC)))
+$(eval $(call top_stage,route,cts.odb,flow/top/route.tcl $(TOP_SDC)))
+$(eval $(call top_stage,final,route.odb,flow/top/final.tcl $(TOP_SDC)))
+
+# Pictures
+# OpenROAD draws the DEF that a stage writes beside its database.
+$(TOP_DIR)/%.png: $(TOP_DIR)/%.def flow/top/picture.tcl
+	TECH_DIR=$(TECH_DIR) SLICE_LEF=$(TOP_SLICE_LEF) PICTURE_DEF=$< PICTURE_PNG=$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl \
+		> $(TOP_DIR)/picture.log 2>&1
+
+$(TOP_DIR)/placed.def: $(TOP_DIR)/place.odb
+
+# Stream out
+# KLayout merges the final DEF with the cells' and the slice's GDS. Its
+# technology file names the LEFs relative to the DEF's folder, or the vias
+# would be lost.
+-include $(TECH_DIR)/tech.mk
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) \
+		--lef-files $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=nba_top -rd in_def=$< \
+		-rd in_files="$(CELL_GDS) $(SLICE_DIR)/final.gds" -rd seal_file= -rd layer_map= \
+		-rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1
+
+floorplan-top: $(TOP_DIR)/floorplan.odb
+grid-top: $(TOP_DIR)/grid.odb
+scan-top: $(TOP_DIR)/scan.odb
+place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/placed.png
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
+
+clean-top:
+	rm -rf $(TOP_DIR)

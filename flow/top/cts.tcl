@@ -1,0 +1,47 @@
+# Top clock tree
+
+set corners_used {ss ff}
+source flow/top/setup.tcl
+read_db $build/place.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+source $rc_file
+set_dont_use $dont_use
+scan_paths set_false_path
+
+# Build the tree
+# The slice models carry their own clock latency, which the builder balances
+# against, so each slice's clock pin is reached early by that much.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# Read constraints again behind the tree
+# Port budgets count from the mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+scan_paths set_false_path
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# Report
+# The scan paths count again here, as the constraints give them.
+scan_paths unset_path_exceptions
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+foreach corner {ss ff} {
+  puts "cts: setup and hold at $corner"
+  report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+report_setup cts
+report_checks -path_delay max -group_path_count 5 -format end -corner ss > $build/cts_setup_ends.txt
+report_checks -path_delay min -group_path_count 5 -format end -corner ff > $build/cts_hold_ends.txt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -corner ss > $build/cts_paths.txt
+
+# Save
+write_db $build/cts.odb
+write_def $build/cts.def

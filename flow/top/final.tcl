@@ -1,0 +1,29 @@
+# Top final
+
+set corners_used {ss ff}
+source flow/top/setup.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+source $rc_file
+
+# Fill rows
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Save before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Extract and report at both corners
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+foreach corner {ss ff} {
+  puts "final: setup and hold at $corner"
+  report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+report_setup final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_drv.txt

@@ -1,0 +1,300 @@
+# Top floorplan
+
+source flow/top/setup.tcl
+
+# Read design
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $::env(SLICE_LEF)
+read_verilog $build/synth.v
+link_design nba_top
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+suppress_message PPL 70
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / 1000.0}]
+}
+
+proc snap {microns step} {
+  return [expr {round($microns / $step) * $step}]
+}
+
+# Size the outline from the slice
+# Slice width, pitch and positions are multiples of 0.432 um, the common step
+# of the site and the M3 and M5 pitches, so that slice pins stay on track.
+# Channels are 27 steps (11.664 um) and the east and west margins 24 steps.
+set slice_master [[ord::get_db] findMaster nba_slice]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set step 0.432
+if {[$slice_master getWidth] % [dbu $step] != 0} {
+  utl::error FLW 1 "slice width $slice_width is not a multiple of $step um"
+}
+set channel [expr {27 * $step}]
+set margin [expr {24 * $step}]
+set pitch [expr {$slice_width + $channel}]
+set die_width [expr {2 * $margin + 7 * $pitch + $slice_width}]
+
+# Stack the strip, the slices and the row buffer band
+# The strip's band above the notch is 45.36 um, and 4.86 um above the slices
+# hold the row ports' buffers. The notch is a sixth of the height, so the
+# height is 6/5 of the rest. Heights are whole pairs of rows.
+set row_pair 0.54
+set band 45.36
+set top_band 4.86
+set height [expr {1.2 * ($band + $slice_height + $top_band)}]
+set die_height [expr {ceil($height / $row_pair) * $row_pair}]
+set notch_height [snap [expr {$die_height / 6}] $row_pair]
+set slice_y [expr {floor(($die_height - $top_band - $slice_height) / $row_pair) * $row_pair}]
+set notch_width [snap [expr {$die_width / 4}] $step]
+set notch_x [snap [expr {($die_width - $notch_width) / 2}] $step]
+set notch_east [expr {$notch_x + $notch_width}]
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um,\
+  notch [format %.3f $notch_width] x [format %.3f $notch_height] um at x [format %.3f $notch_x]"
+puts "floorplan: slices [format %.3f $slice_width] x [format %.3f $slice_height] um at pitch\
+  [format %.3f $pitch], y [format %.3f $slice_y]"
+
+# Cut the notch out of die and core
+# Both are polygons, so no rows, cells or wires reach into the notch.
+proc outline {inset} {
+  upvar die_width width die_height height notch_x west notch_east east notch_height depth
+  set corners [list $inset $inset  [expr {$west - $inset}] $inset \
+    [expr {$west - $inset}] [expr {$depth + $inset}]  [expr {$east + $inset}] [expr {$depth + $inset}] \
+    [expr {$east + $inset}] $inset  [expr {$width - $inset}] $inset \
+    [expr {$width - $inset}] [expr {$height - $inset}]  $inset [expr {$height - $inset}]]
+  set points {}
+  foreach value $corners {
+    lappend points [format %.3f $value]
+  }
+  return $points
+}
+set core_space 1.08
+initialize_floorplan -die_area [outline 0] -core_area [outline $core_space] -site $site
+
+# Make tracks
+# The set-up's tracks end at M6, so the top adds the kit's M7 to M9.
+source $tracks_file
+set channel_file [open $platform_dir/openRoad/make_tracks.tcl]
+foreach line [split [read $channel_file] "\n"] {
+  if {[regexp {^make_tracks\s+M[789]\s} $line]} {
+    eval $line
+  }
+}
+close $channel_file
+
+# Place slices
+# Odd positions are mirrored, so that ring and clock pins keep the same
+# distance to their stops. Mirroring puts the M5 pins half a track (24 nm)
+# off the grid, so place_macro moves each mirrored copy by that much.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nba_slice"} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> position
+  set orient [expr {$position % 2 ? "MY" : "R0"}]
+  set x [expr {$margin + $position * $pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation $orient
+  set slice_inst($position) $inst
+  set slice_x($position) [microns [[$inst getBBox] xMin]]
+  puts "floorplan: [$inst getName] $orient at x [format %.3f $slice_x($position)]"
+}
+
+# Remove rows beside the slices
+# Cells stay out of the channels and keep 1.08 um from the slices.
+set halo 1.08
+set keep_low [dbu [expr {$slice_y - $halo}]]
+set keep_high [dbu [expr {$slice_y + $slice_height + $halo}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $keep_low && [$box yMin] < $keep_high} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# Insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Keep each port stage directly below its slice
+# The port stage of slice k registers the slice's reset, control and status,
+# so it must sit under that slice whatever the timing weights say. Its
+# registers carry the module's path, so a region takes them by name, and
+# their logic stays free. The ring stops, the distribution, the collector,
+# the ingress and the register block are drawn to their places by their
+# pins and slices. Other cells stay out of a region, so each region is a
+# thin band under its slice.
+proc literal {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
+
+proc region {name boxes patterns} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "floorplan: region $name holds $count cells"
+}
+
+# Draw the port stage regions
+set strip_top [expr {$slice_y - $halo}]
+set band_depth 8.0
+foreach position [lsort -integer [array names slice_inst]] {
+  set x0 $slice_x($position)
+  set x1 [expr {$x0 + $slice_width}]
+  region port_$position [list [list $x0 [expr {$strip_top - $band_depth}] $x1 $strip_top]] \
+    [list [literal u_port_$position].*]
+}
+set middle [expr {$die_width / 2}]
+
+
+# Check slice pins on track
+set off_track 0
+set track_pitch [dbu [dict get $layer_map(M5) x_pitch]]
+set track_offset [dbu [dict get $layer_map(M5) x_offset]]
+foreach position [array names slice_inst] {
+  foreach iterm [$slice_inst($position) getITerms] {
+    set box [$iterm getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$box dy] > [$box dx]
+        && ($center - $track_offset) % $track_pitch != 0} {
+      incr off_track
+    }
+  }
+}
+puts "floorplan: $off_track vertical slice pins off the M5 tracks"
+
+# Pin shapes
+# Every port pin is 84 nm long and touches its edge of the outline.
+set pin_length 0.084
+set pin_inset [expr {$pin_length / 2}]
+proc pin_size {layer} {
+  global pin_length
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [microns [$tech_layer getWidth]]
+  if {[$tech_layer getDirection] eq "VERTICAL"} {
+    return [list $width $pin_length]
+  }
+  return [list $pin_length $width]
+}
+
+# Place row ports above their slices
+# Each row port sits straight above the slice pin that it feeds, on that
+# pin's layer.
+set row_count 0
+foreach position [array names slice_inst] {
+  foreach iterm [$slice_inst($position) getITerms] {
+    set mterm [$iterm getMTerm]
+    if {![string match row_* [$mterm getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    foreach bterm [[$iterm getNet] getBTerms] {
+      place_pin -pin_name [$bterm getName] -layer [$layer getName] \
+        -location [list $x [expr {$die_height - $pin_inset}]] -pin_size [pin_size [$layer getName]]
+      incr row_count
+    }
+  }
+}
+puts "floorplan: $row_count row ports placed"
+
+# Spread ports along a wall
+# Ports go on every n-th track, centred on the stretch of wall given.
+proc spread {ports layer side fixed low high} {
+  global layer_map
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  if {$side eq "vertical"} {
+    set offset [dict get $layer_map($layer) y_offset]
+    set track [dict get $layer_map($layer) y_pitch]
+  } else {
+    set offset [dict get $layer_map($layer) x_offset]
+    set track [dict get $layer_map($layer) x_pitch]
+  }
+  set tracks [expr {int(($high - $low) / $track / $count)}]
+  if {$tracks < 2} {
+    utl::error FLW 2 "$count ports do not fit on $layer between $low and $high"
+  }
+  set span [expr {($count - 1) * $tracks * $track}]
+  set start [expr {round((($low + $high - $span) / 2 - $offset) / $track) * $track + $offset}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$start + $index * $tracks * $track}]
+    if {$side eq "vertical"} {
+      place_pin -pin_name $port -layer $layer -location [list $fixed $along] -pin_size [pin_size $layer]
+    } else {
+      place_pin -pin_name $port -layer $layer -location [list $along $fixed] -pin_size [pin_size $layer]
+    }
+    incr index
+  }
+  puts "floorplan: $count ports on $layer, [format %.3f [expr {$tracks * $track}]] um apart"
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [get_ports -quiet $pattern]] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+
+# Place ingress and egress on the notch walls
+# Pins keep 4 um from the notch corners, where wires turn round the notch.
+set corner_clearance 4.0
+set wall_low [expr {$core_space + $corner_clearance}]
+set wall_high [expr {$notch_height - $corner_clearance}]
+spread [port_names {ingress_valid ingress_ready ingress_user ingress_data*}] M4 vertical \
+  [expr {$notch_x - $pin_inset}] $wall_low $wall_high
+spread [port_names {egress_valid egress_ready egress_user* egress_data*}] M4 vertical \
+  [expr {$notch_east + $pin_inset}] $wall_low $wall_high
+
+# Place the register port and clock on the notch ceiling
+# core_clk sits in the middle, with the write channels west of it and the
+# read channels east.
+set ceiling [expr {$notch_height + $pin_inset}]
+set m5_offset [dict get $layer_map(M5) x_offset]
+set m5_pitch [dict get $layer_map(M5) x_pitch]
+set clock_x [expr {round(($middle - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
+place_pin -pin_name core_clk -layer M5 -location [list $clock_x $ceiling] -pin_size [pin_size M5]
+spread [port_names {axil_aw* axil_w* axil_b*}] M5 horizontal $ceiling \
+  [expr {$notch_x + $corner_clearance}] [expr {$middle - 2.0}]
+spread [concat [port_names cfg_phase] [port_names {axil_ar* axil_r* axil_irq}]] M5 horizontal \
+  $ceiling [expr {$middle + 2.0}] [expr {$notch_east - $corner_clearance}]
+
+# Place reset and test ports on the west edge
+spread [port_names {core_rst_n cfg_rst_n test_mode scan_en scan_in* scan_out*}] M4 vertical \
+  $pin_inset 20.0 [expr {$slice_y - 20.0}]
+
+# Save
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,59 @@
+# Top power grid
+
+source flow/top/setup.tcl
+read_db $build/floorplan.odb
+set block [ord::get_db_block]
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Size the bump grid
+# Each rail has a bump every 50 um in both directions, and the VSS bumps sit
+# 25 um off the VDD bumps in x and y. Three M8 and three M9 straps of each
+# rail pass under every 16 um pad, 5.4 um apart.
+set bump_pitch 50.0
+set bump_offset 25.0
+set strap_width 1.6
+set strap_gap 5.4
+
+# Define the strip grid
+# Rails on M1 and M2, then M5, M6 and M7 straps up to the bump mesh on M8
+# and M9. Over a slice only M7 to M9 remain, since its abstract blocks M1 to M6.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
+foreach layer {M8 M9} {
+  foreach {net centre} [list VDD $bump_offset VSS [expr {$bump_offset + $bump_pitch / 2}]] {
+    foreach shift [list -$strap_gap 0 $strap_gap] {
+      add_pdn_stripe -grid top -layer $layer -width $strap_width -pitch $bump_pitch \
+        -offset [expr {$centre + $shift - $strap_width / 2}] -nets $net
+    }
+  }
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the V6 and V8 cuts by hand, because the generator's own arrays break
+# the cut spacing rules there.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices
+# Their M6 supply pins take vias from the M7 straps above them.
+define_pdn_grid -name slices -macro -cells nba_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# Write bump list
+source flow/top/bumps.tcl
+
+# Save
+write_db $build/grid.odb

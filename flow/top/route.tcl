@@ -1,0 +1,43 @@
+# Top routing
+
+set corners_used {ss ff}
+source flow/top/setup.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+source $rc_file
+set_dont_use $dont_use
+scan_paths set_false_path
+
+# Route globally on M2 to M7
+# Clock nets start on M4. Above the slices only M7 is free, and it runs
+# north and south, so the strip carries every east-west wire.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/route_congestion.rpt
+
+# Repair on routed estimates
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -congestion_report_file $build/route_congestion.rpt
+
+# Route in detail
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+
+# Report on routed estimates
+# The scan paths count again here, as the constraints give them.
+scan_paths unset_path_exceptions
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  puts "route: setup and hold at $corner"
+  report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+report_setup route
+
+# Save
+write_db $build/route.odb
+write_def $build/route.def

@@ -1,0 +1,55 @@
+# Top set-up
+
+source $::env(TECH_DIR)/tech.tcl
+set build $::env(RESULT_DIR)
+set_thread_count $::env(THREADS)
+
+# Read the slow corner, and the fast one from the clock tree on
+# Setup is judged at SS and hold at SS and FF. The slice's fast view sits
+# beside its slow one.
+if {[info exists corners_used] && "ff" in $corners_used} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    foreach lib $cell_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_liberty -corner ss $::env(SLICE_LIB)
+  read_liberty -corner ff [string map {_slow.lib _fast.lib} $::env(SLICE_LIB)]
+} else {
+  foreach lib $cell_libs(ss) {
+    read_liberty $lib
+  }
+  read_liberty $::env(SLICE_LIB)
+}
+
+# Set scan paths aside while repairing setup
+# SI pins, the scan ports and the slices' scan pins carry no function while
+# scan_en is held low, and the shift mode times them at 10 ns. The
+# functional constraints still time them, and their budgets cannot be met
+# across the die, so the repair would stop short on them. Reports are made
+# after the exceptions are taken back.
+proc scan_paths {command} {
+  foreach {side objects} [list \
+      -to [get_pins -quiet -hierarchical */SI] \
+      -from [get_ports -quiet scan_in*] \
+      -to [get_ports -quiet scan_out*] \
+      -to [get_pins -quiet u_slice_*/scan_in] \
+      -through [get_pins -quiet u_slice_*/scan_out]] {
+    if {[llength $objects] > 0} {
+      $command -setup $side $objects
+    }
+  }
+}
+
+# Report setup with and without the scan paths
+proc report_setup {stage} {
+  puts "$stage: setup, constraints as given"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  scan_paths set_false_path
+  puts "$stage: setup, scan paths set aside"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  scan_paths unset_path_exceptions
+}
