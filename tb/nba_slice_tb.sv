@@ -157,7 +157,24 @@ module nba_slice_tb;
   logic sampled_sts_busy = 1'b0;
   logic sampled_sts_row_error = 1'b0;
 
-  // reset bookkeeping; the slice resets synchronously at its pin
+  // Test threads set these and drive_inputs copies them to the ports. The
+  // classes never write a port, because Verilator does not re-evaluate the
+  // logic behind a port that a class method writes.
+  logic next_core_rst_n = 1'b0;
+  logic next_ctl_start = 1'b0;
+  logic [1:0] next_ctl_mode = '0;
+  logic [7:0] next_ctl_rows = '0;
+  logic [10:0] next_ctl_total_rows = '0;
+  logic next_ctl_slot = 1'b0;
+  logic next_ctl_vw_sel = 1'b0;
+  logic next_ctl_init = 1'b0;
+  logic next_ctl_readout = 1'b0;
+  logic [4:0] next_ctl_shift = '0;
+  logic [6:0] next_ctl_vr_addr = '0;
+
+  // reset bookkeeping; the slice resets synchronously at its pin, so its
+  // ports are in reset in the cycle after an edge that sampled the pin low
+  bit reset_at_edge = 0;
   bit in_reset = 0;
   bit reset_seen = 0;
   longint reset_last = 0;
@@ -234,7 +251,8 @@ module nba_slice_tb;
   // let the test threads act, drive the next inputs, sample mid-cycle.
   always @(negedge core_clk) begin : bench_cycle
     cycle++;
-    in_reset = core_rst_n !== 1'b1;
+    in_reset = reset_at_edge;
+    reset_at_edge = core_rst_n !== 1'b1;
     check_edge();
     ring_edge();
     -> tick;
@@ -264,17 +282,18 @@ module nba_slice_tb;
     // ports in reset
     if (in_reset) begin
       if (sampled_ld_ready !== 1'b0) fail($sformatf("ld_ready %b while the slice is in reset", sampled_ld_ready));
-      if (sampled_res_valid === 1'b1 && res_ready) fail("res beat transferred while the slice is in reset");
+      if (sampled_res_valid !== 1'b0) fail($sformatf("res_valid %b while the slice is in reset", sampled_res_valid));
       if (sampled_row_credit !== 1'b0)
         fail($sformatf("row_credit %b while the slice is in reset", sampled_row_credit));
       if (sampled_row_open !== 1'b0) fail($sformatf("row_open %b while the slice is in reset", sampled_row_open));
       return;
     end
-    if (reset_seen && cycle <= reset_last + longint'(ROW_OPEN_QUIET) - 1 && sampled_row_open !== 1'b0)
-      fail($sformatf("row_open rose %0d cycles after the reset", cycle - reset_last));
+    if (reset_seen && cycle <= reset_last + longint'(ROW_OPEN_QUIET)) begin
+      if (sampled_row_open !== 1'b0)
+        fail($sformatf("row_open %b %0d cycles after the reset, expected 0", sampled_row_open, cycle - reset_last));
+    end else if (reset_seen && sampled_row_open !== 1'b1)
+      fail($sformatf("row_open %b %0d cycles after the reset, expected 1", sampled_row_open, cycle - reset_last));
     if (!armed) return;
-    if (cycle >= reset_last + longint'(ROW_OPEN_QUIET) + 4 && sampled_row_open !== 1'b1)
-      fail($sformatf("row_open %b %0d cycles after the reset", sampled_row_open, cycle - reset_last));
 
     // status
     if (sampled_sts_row_error === 1'b1) row_errors_seen++;
@@ -285,8 +304,9 @@ module nba_slice_tb;
     if (cycle >= idle_from && idle_from > 0 && sampled_sts_busy !== 1'b0)
       fail($sformatf("sts_busy %b while the slice has no operation", sampled_sts_busy));
 
-    // loads
-    if (ld_valid && sampled_ld_ready === 1'b1) begin
+    // A beat taken at the edge that resets the slice is lost with the load
+    // buffer. Keep it valid so that it is sent again after the reset.
+    if (ld_valid && sampled_ld_ready === 1'b1 && !reset_at_edge) begin
       chunk_t data = load_data.pop_front();
       logic [8:0] user = load_user.pop_front();
       slice.load(user[8:6], user[5:0], data);
@@ -344,7 +364,7 @@ module nba_slice_tb;
     bit dut_pass = sampled_ring_tx_tag[6] === 1'b1;
     bit dut_chunk = sampled_ring_tx_valid === 1'b1 && sampled_ring_tx_tag[6] === 1'b0;
 
-    if (in_reset) begin
+    if (reset_at_edge) begin
       for (int i = 0; i < 8; i++) begin
         hop[i] = '{1'b0, '0, '0, '0, 1'b0};
         holds_turn[i] = 0;
@@ -458,6 +478,18 @@ module nba_slice_tb;
     beat_t data;
     int dut_stop = stop_of_slice(int'(slice_id));
 
+    core_rst_n = next_core_rst_n;
+    ctl_start = next_ctl_start;
+    ctl_mode = next_ctl_mode;
+    ctl_rows = next_ctl_rows;
+    ctl_total_rows = next_ctl_total_rows;
+    ctl_slot = next_ctl_slot;
+    ctl_vw_sel = next_ctl_vw_sel;
+    ctl_init = next_ctl_init;
+    ctl_readout = next_ctl_readout;
+    ctl_shift = next_ctl_shift;
+    ctl_vr_addr = next_ctl_vr_addr;
+
     if (!ld_valid && load_data.size() > 0 && !(load_gaps && $urandom_range(99) < 25)) begin
       ld_valid = 1'b1;
       ld_data = load_data[0];
@@ -530,9 +562,9 @@ module nba_slice_tb;
     endtask
 
     static task reset_slice(int length);
-      core_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
       cycles(length);
-      core_rst_n = 1'b1;
+      next_core_rst_n = 1'b1;
     endtask
 
     static task power_up();
@@ -647,21 +679,21 @@ module nba_slice_tb;
 
     // one-cycle start pulse; the fields change right after it
     static task start(operation_t op);
-      ctl_mode = op.mode;
-      ctl_rows = 8'(op.rows);
-      ctl_total_rows = 11'(op.rows * popcount8(op.members));
-      ctl_slot = op.slot;
-      ctl_vw_sel = op.vw_sel;
-      ctl_init = op.init;
-      ctl_readout = op.readout;
-      ctl_shift = 5'(op.shift);
-      ctl_vr_addr = 7'(op.vr_address);
-      ctl_start = op.members[slice_id];
+      next_ctl_mode = op.mode;
+      next_ctl_rows = 8'(op.rows);
+      next_ctl_total_rows = 11'(op.rows * popcount8(op.members));
+      next_ctl_slot = op.slot;
+      next_ctl_vw_sel = op.vw_sel;
+      next_ctl_init = op.init;
+      next_ctl_readout = op.readout;
+      next_ctl_shift = 5'(op.shift);
+      next_ctl_vr_addr = 7'(op.vr_address);
+      next_ctl_start = op.members[slice_id];
       if (op.mode == MODE_SCORE) ring_start = 1;
       score_flow = op.mode == MODE_SCORE;
       idle_from = 0;
       cycles(1);
-      ctl_start = 1'b0;
+      next_ctl_start = 1'b0;
       if (op.members[slice_id]) begin
         busy_expected_from = cycle + 2;
         busy_expected_until = cycle + 100000;
@@ -671,15 +703,15 @@ module nba_slice_tb;
     endtask
 
     static task scramble_fields();
-      ctl_mode = 2'($urandom);
-      ctl_rows = 8'($urandom);
-      ctl_total_rows = 11'($urandom);
-      ctl_slot = 1'($urandom);
-      ctl_vw_sel = 1'($urandom);
-      ctl_init = 1'($urandom);
-      ctl_readout = 1'($urandom);
-      ctl_shift = 5'($urandom);
-      ctl_vr_addr = 7'($urandom);
+      next_ctl_mode = 2'($urandom);
+      next_ctl_rows = 8'($urandom);
+      next_ctl_total_rows = 11'($urandom);
+      next_ctl_slot = 1'($urandom);
+      next_ctl_vw_sel = 1'($urandom);
+      next_ctl_init = 1'($urandom);
+      next_ctl_readout = 1'($urandom);
+      next_ctl_shift = 5'($urandom);
+      next_ctl_vr_addr = 7'($urandom);
     endtask
 
     // wait for every result, then for sts_busy to fall
@@ -1040,14 +1072,13 @@ module nba_slice_tb;
     static task res_ready_in_reset(int length);
       load(3'd1, 7, stimulus::random_chunk(0));
       stall_left = 0;
-      core_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
       cycles(1);
       expected_results.delete();
       expected_user.delete();
-      bank.clear();
       cycles(length - 1);
-      core_rst_n = 1'b1;
-      idle_from = cycle + 3;
+      next_core_rst_n = 1'b1;
+      idle_from = cycle + 2;
       busy_expected_until = 0;
       ring_check = 0;
       dut_injects = 0;
@@ -1094,17 +1125,17 @@ module nba_slice_tb;
       prepare(op);
       start(op);
       cycles(50);
-      ctl_mode = MODE_SCORE;
-      ctl_rows = 8'd9;
-      ctl_start = 1'b1;
+      next_ctl_mode = MODE_SCORE;
+      next_ctl_rows = 8'd9;
+      next_ctl_start = 1'b1;
       cycles(1);
-      ctl_start = 1'b0;
+      next_ctl_start = 1'b0;
       cycles(150);
-      ctl_mode = MODE_VALUE_PROJECTION;
-      ctl_readout = 1'b1;
-      ctl_start = 1'b1;
+      next_ctl_mode = MODE_VALUE_PROJECTION;
+      next_ctl_readout = 1'b1;
+      next_ctl_start = 1'b1;
       cycles(1);
-      ctl_start = 1'b0;
+      next_ctl_start = 1'b0;
       finish();
 
       note("value operation directly after a projection");

@@ -172,12 +172,29 @@ module nba_top_tb;
   logic [1:0] sampled_axil_rresp = '0;
   logic sampled_axil_irq = 1'b0;
 
-  // bench copy of the reset synchronizers; bit 2 adds the slice port stage
-  logic [2:0] core_sync = '1;
+  // Test threads set these and drive_inputs copies them to the ports. The
+  // classes never write a port, because Verilator does not re-evaluate the
+  // logic behind a port that a class method writes.
+  logic next_core_rst_n = 1'b0;
+  logic next_cfg_rst_n = 1'b0;
+  logic next_axil_awvalid = 1'b0;
+  logic [11:0] next_axil_awaddr = '0;
+  logic next_axil_wvalid = 1'b0;
+  logic [31:0] next_axil_wdata = '0;
+  logic [3:0] next_axil_wstrb = '0;
+  logic next_axil_bready = 1'b0;
+  logic next_axil_arvalid = 1'b0;
+  logic [11:0] next_axil_araddr = '0;
+  logic next_axil_rready = 1'b0;
+
+  // bench copy of the reset synchronizers; bits 2 and 3 add the stage below
+  // each slice and the slice's own reset register
+  logic [3:0] core_sync = '1;
   logic [1:0] cfg_sync = '1;
   bit core_in_reset = 0;
   bit slice_in_reset = 0;
   bit cfg_in_reset = 0;
+  bit cfg_sampled_reset = 0;
   bit core_was_in_reset = 0;
   bit cfg_was_in_reset = 0;
   bit core_leaving_reset = 0;
@@ -247,9 +264,17 @@ module nba_top_tb;
     cycle++;
 
     core_in_reset = !core_sync[1];
-    slice_in_reset = !core_sync[2];
-    cfg_in_reset = !cfg_sync[1];
+    slice_in_reset = !core_sync[3];
     cfg_edge = sampled_cfg_phase === 1'b1;
+
+    // The register block sees cfg_rst_n only at cfg_clk edges, so it stays
+    // in reset for the whole cfg_clk cycle after an edge that sampled it low.
+    cfg_in_reset = cfg_sampled_reset;
+    cfg_leaving_reset = 0;
+    if (cfg_edge) begin
+      cfg_leaving_reset = cfg_sampled_reset && cfg_sync[1];
+      cfg_sampled_reset = !cfg_sync[1];
+    end
 
     if (core_in_reset && !core_was_in_reset) on_core_reset_entry();
     if (slice_in_reset) credit_window = '0;
@@ -264,8 +289,7 @@ module nba_top_tb;
     if (cfg_rst_n !== cfg_sync[0] && armed)
       note($sformatf("cfg_rst_n %s before edge %0d", cfg_rst_n ? "rose" : "fell", cycle));
     core_leaving_reset = !core_sync[1] && core_sync[0];
-    cfg_leaving_reset = !cfg_sync[1] && cfg_sync[0];
-    core_sync = {core_sync[1:0], core_rst_n};
+    core_sync = {core_sync[2:0], core_rst_n};
     cfg_sync = {cfg_sync[0], cfg_rst_n};
 
     -> tick;
@@ -303,7 +327,7 @@ module nba_top_tb;
     logic [5:0] address;
     bit header_error;
 
-    if (core_in_reset && cfg_in_reset) both_reset_last = cycle;
+    if (core_in_reset && !cfg_sync[1]) both_reset_last = cycle;
     if (slice_in_reset) begin
       slice_reset_last = cycle;
       slice_reset_seen = 1;
@@ -326,12 +350,14 @@ module nba_top_tb;
       if (sampled_row_credit !== '0)
         fail($sformatf("row_credit %b while the slices are in reset", sampled_row_credit));
       if (sampled_row_open !== '0) fail($sformatf("row_open %b while the slices are in reset", sampled_row_open));
-    end else if (slice_reset_seen && cycle <= slice_reset_last + longint'(ROW_OPEN_QUIET) - 1) begin
+    end else if (slice_reset_seen && cycle <= slice_reset_last + longint'(ROW_OPEN_QUIET)) begin
       if (sampled_row_open !== '0)
-        fail($sformatf("row_open %b only %0d cycles after the reset", sampled_row_open, cycle - slice_reset_last));
-    end else if (armed && cycle >= slice_reset_last + longint'(ROW_OPEN_QUIET) + 4) begin
+        fail($sformatf("row_open %b only %0d cycles after the reset, expected 0", sampled_row_open,
+                       cycle - slice_reset_last));
+    end else if (slice_reset_seen) begin
       if (sampled_row_open !== 8'hFF)
-        fail($sformatf("row_open %b low %0d cycles after the reset", sampled_row_open, cycle - slice_reset_last));
+        fail($sformatf("row_open %b %0d cycles after the reset, expected FF", sampled_row_open,
+                       cycle - slice_reset_last));
     end
     if (!slice_in_reset && armed)
       for (int s = 0; s < 8; s++)
@@ -359,7 +385,7 @@ module nba_top_tb;
 
     if (!armed) return;
 
-    if (cfg_edge && !cfg_in_reset) begin
+    if (cfg_edge && !cfg_sampled_reset) begin
       cfg_cycles_since_start++;
       if (op_active) cfg_cycles_busy++;
     end
@@ -423,6 +449,18 @@ module nba_top_tb;
     bit valid, last;
     beat_t data;
 
+    core_rst_n = next_core_rst_n;
+    cfg_rst_n = next_cfg_rst_n;
+    axil_awvalid = next_axil_awvalid;
+    axil_awaddr = next_axil_awaddr;
+    axil_wvalid = next_axil_wvalid;
+    axil_wdata = next_axil_wdata;
+    axil_wstrb = next_axil_wstrb;
+    axil_bready = next_axil_bready;
+    axil_arvalid = next_axil_arvalid;
+    axil_araddr = next_axil_araddr;
+    axil_rready = next_axil_rready;
+
     if (ingress_flush) begin
       ingress_queue_data.delete();
       ingress_queue_user.delete();
@@ -434,6 +472,12 @@ module nba_top_tb;
       ingress_data = ingress_queue_data[0];
       ingress_user = ingress_queue_user[0];
     end
+
+    // Scan inputs carry random values in every functional run while every
+    // output is still checked against the model. This shows that scan_in has
+    // no effect with test_mode and scan_en low, which is why the scan ports are
+    // left out of functional-mode timing.
+    if (!test_mode && !scan_en) scan_in = 8'($urandom);
 
     if (egress_stall_left > 0) begin
       egress_stall_left--;
@@ -522,23 +566,23 @@ module nba_top_tb;
     // Resets
 
     static task power_up(int order);
-      core_rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
+      next_cfg_rst_n = 1'b0;
       cycles(12);
       case (order)
         1: begin
-          core_rst_n = 1'b1;
+          next_core_rst_n = 1'b1;
           cycles(7);
-          cfg_rst_n = 1'b1;
+          next_cfg_rst_n = 1'b1;
         end
         2: begin
-          cfg_rst_n = 1'b1;
+          next_cfg_rst_n = 1'b1;
           cycles(5);
-          core_rst_n = 1'b1;
+          next_core_rst_n = 1'b1;
         end
         default: begin
-          core_rst_n = 1'b1;
-          cfg_rst_n = 1'b1;
+          next_core_rst_n = 1'b1;
+          next_cfg_rst_n = 1'b1;
         end
       endcase
       cycles(ROW_OPEN_QUIET + 8);
@@ -546,15 +590,15 @@ module nba_top_tb;
     endtask
 
     static task core_reset_pulse(int length);
-      core_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
       cycles(length);
-      core_rst_n = 1'b1;
+      next_core_rst_n = 1'b1;
     endtask
 
     static task cfg_reset_pulse(int length);
-      cfg_rst_n = 1'b0;
+      next_cfg_rst_n = 1'b0;
       cycles(length);
-      cfg_rst_n = 1'b1;
+      next_cfg_rst_n = 1'b1;
     endtask
 
     static task wait_core_out_of_reset();
@@ -576,13 +620,13 @@ module nba_top_tb;
       if (aligned) wait_cfg_edge();
       forever begin
         if (!address_done && address_delay == 0) begin
-          axil_awvalid = 1'b1;
-          axil_awaddr = address;
+          next_axil_awvalid = 1'b1;
+          next_axil_awaddr = address;
         end
         if (!data_done && data_delay == 0) begin
-          axil_wvalid = 1'b1;
-          axil_wdata = data;
-          axil_wstrb = strobe;
+          next_axil_wvalid = 1'b1;
+          next_axil_wdata = data;
+          next_axil_wstrb = strobe;
         end
         wait_cfg_edge();
         if (cfg_reset_count != resets || cfg_in_reset) begin
@@ -591,13 +635,13 @@ module nba_top_tb;
           return;
         end
         if (sampled_axil_bvalid === 1'b1) fail("axil_bvalid before the write took place");
-        if (axil_awvalid && sampled_axil_awready === 1'b1) begin
+        if (next_axil_awvalid && sampled_axil_awready === 1'b1) begin
           address_done = 1;
-          axil_awvalid = 1'b0;
+          next_axil_awvalid = 1'b0;
         end
-        if (axil_wvalid && sampled_axil_wready === 1'b1) begin
+        if (next_axil_wvalid && sampled_axil_wready === 1'b1) begin
           data_done = 1;
-          axil_wvalid = 1'b0;
+          next_axil_wvalid = 1'b0;
         end
         if (address_delay > 0) address_delay--;
         if (data_delay > 0) data_delay--;
@@ -610,7 +654,7 @@ module nba_top_tb;
         end
       end
       axi_write_waiting = 1;
-      axil_bready = axi_slow_response ? 1'b0 : 1'b1;
+      next_axil_bready = axi_slow_response ? 1'b0 : 1'b1;
       guard = 0;
       forever begin
         wait_cfg_edge();
@@ -619,11 +663,11 @@ module nba_top_tb;
           lost = 1;
           return;
         end
-        if (axil_bready && sampled_axil_bvalid === 1'b1) begin
+        if (next_axil_bready && sampled_axil_bvalid === 1'b1) begin
           response = sampled_axil_bresp;
           break;
         end
-        axil_bready = 1'b1;
+        next_axil_bready = 1'b1;
         if (++guard > 200) begin
           fail($sformatf("no write response for %h", address));
           axi_drop();
@@ -631,7 +675,7 @@ module nba_top_tb;
           return;
         end
       end
-      axil_bready = 1'b0;
+      next_axil_bready = 1'b0;
       axi_write_waiting = 0;
     endtask
 
@@ -643,8 +687,8 @@ module nba_top_tb;
       data = 'x;
       response = 'x;
       if (aligned) wait_cfg_edge();
-      axil_arvalid = 1'b1;
-      axil_araddr = address;
+      next_axil_arvalid = 1'b1;
+      next_axil_araddr = address;
       forever begin
         wait_cfg_edge();
         if (cfg_reset_count != resets || cfg_in_reset) begin
@@ -661,9 +705,9 @@ module nba_top_tb;
           return;
         end
       end
-      axil_arvalid = 1'b0;
+      next_axil_arvalid = 1'b0;
       axi_read_waiting = 1;
-      axil_rready = axi_slow_response ? 1'b0 : 1'b1;
+      next_axil_rready = axi_slow_response ? 1'b0 : 1'b1;
       guard = 0;
       forever begin
         wait_cfg_edge();
@@ -672,12 +716,12 @@ module nba_top_tb;
           lost = 1;
           return;
         end
-        if (axil_rready && sampled_axil_rvalid === 1'b1) begin
+        if (next_axil_rready && sampled_axil_rvalid === 1'b1) begin
           data = sampled_axil_rdata;
           response = sampled_axil_rresp;
           break;
         end
-        axil_rready = 1'b1;
+        next_axil_rready = 1'b1;
         if (++guard > 200) begin
           fail($sformatf("no read data for %h", address));
           axi_drop();
@@ -685,16 +729,16 @@ module nba_top_tb;
           return;
         end
       end
-      axil_rready = 1'b0;
+      next_axil_rready = 1'b0;
       axi_read_waiting = 0;
     endtask
 
     static task axi_drop();
-      axil_awvalid = 1'b0;
-      axil_wvalid = 1'b0;
-      axil_arvalid = 1'b0;
-      axil_bready = 1'b0;
-      axil_rready = 1'b0;
+      next_axil_awvalid = 1'b0;
+      next_axil_wvalid = 1'b0;
+      next_axil_arvalid = 1'b0;
+      next_axil_bready = 1'b0;
+      next_axil_rready = 1'b0;
       axi_write_waiting = 0;
       axi_read_waiting = 0;
     endtask
@@ -1176,35 +1220,35 @@ module nba_top_tb;
       traffic_after_reset(0);
 
       note("core reset first, then cfg; cfg released first");
-      core_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
       cycles(3);
-      cfg_rst_n = 1'b0;
+      next_cfg_rst_n = 1'b0;
       cycles(10);
-      cfg_rst_n = 1'b1;
+      next_cfg_rst_n = 1'b1;
       cycles(4);
-      core_rst_n = 1'b1;
+      next_core_rst_n = 1'b1;
       cycles(ROW_OPEN_QUIET + 8);
       after_both_resets();
       traffic_after_reset(1);
 
       note("cfg reset first, then core; core released first");
-      cfg_rst_n = 1'b0;
+      next_cfg_rst_n = 1'b0;
       cycles(2);
-      core_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
       cycles(9);
-      core_rst_n = 1'b1;
+      next_core_rst_n = 1'b1;
       cycles(3);
-      cfg_rst_n = 1'b1;
+      next_cfg_rst_n = 1'b1;
       cycles(ROW_OPEN_QUIET + 8);
       after_both_resets();
       traffic_after_reset(2);
 
       note("both resets together for one cycle");
-      core_rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
+      next_cfg_rst_n = 1'b0;
       cycles(1);
-      core_rst_n = 1'b1;
-      cfg_rst_n = 1'b1;
+      next_core_rst_n = 1'b1;
+      next_cfg_rst_n = 1'b1;
       cycles(ROW_OPEN_QUIET + 8);
       after_both_resets();
       traffic_after_reset(3);
@@ -1278,7 +1322,7 @@ module nba_top_tb;
       send_random(8'hFF, 3'd2, 0, 64, 0);
       cycles(20);
       ingress_flush = 1;
-      core_rst_n = 1'b0;
+      next_core_rst_n = 1'b0;
       cycles(6);
       // START and reads while the core is in reset
       reg_read(REG_STATUS, data);
@@ -1289,7 +1333,7 @@ module nba_top_tb;
       reg_write(REG_OP_ROWS, 32'd2);
       reg_check(REG_OP_ROWS);
       // header of a new packet in the first cycle after the reset
-      core_rst_n = 1'b1;
+      next_core_rst_n = 1'b1;
       while (!core_leaving_reset) @(tick);
       for (int i = 0; i < 32; i++) beats.push_back(stimulus::random_chunk(0));
       send_packet(8'hFF, 3'd0, 32, beats);
@@ -1324,12 +1368,12 @@ module nba_top_tb;
         axi_read(REG_OP_SLICES, data, response, lost);
         begin
           cycles(3);
-          cfg_rst_n = 1'b0;
+          next_cfg_rst_n = 1'b0;
         end
       join
       if (!lost) note("read finished before the cfg reset");
       cycles(6);
-      cfg_rst_n = 1'b1;
+      next_cfg_rst_n = 1'b1;
       while (!cfg_leaving_reset) @(tick);
       // START in the first cycle after the cfg reset: too early and BUSY
       start(0, 0);
@@ -1509,42 +1553,42 @@ module nba_top_tb;
       old_value = registers.read(REG_OP_SHIFT, known);
       new_value = (old_value + 32'd7) & 32'h1F;
       wait_cfg_edge();
-      axil_awvalid = 1'b1;
-      axil_awaddr = REG_OP_SHIFT;
-      axil_wvalid = 1'b1;
-      axil_wdata = new_value;
-      axil_wstrb = 4'hF;
-      axil_arvalid = 1'b1;
-      axil_araddr = REG_OP_SHIFT;
+      next_axil_awvalid = 1'b1;
+      next_axil_awaddr = REG_OP_SHIFT;
+      next_axil_wvalid = 1'b1;
+      next_axil_wdata = new_value;
+      next_axil_wstrb = 4'hF;
+      next_axil_arvalid = 1'b1;
+      next_axil_araddr = REG_OP_SHIFT;
       while (!(address_done && data_done && read_done)) begin
         wait_cfg_edge();
-        if (axil_awvalid && sampled_axil_awready === 1'b1) begin
+        if (next_axil_awvalid && sampled_axil_awready === 1'b1) begin
           address_done = 1;
-          axil_awvalid = 1'b0;
+          next_axil_awvalid = 1'b0;
         end
-        if (axil_wvalid && sampled_axil_wready === 1'b1) begin
+        if (next_axil_wvalid && sampled_axil_wready === 1'b1) begin
           data_done = 1;
-          axil_wvalid = 1'b0;
+          next_axil_wvalid = 1'b0;
         end
         if (address_done && data_done && write_edge < 0) write_edge = cycle;
-        if (axil_arvalid && sampled_axil_arready === 1'b1) begin
+        if (next_axil_arvalid && sampled_axil_arready === 1'b1) begin
           read_done = 1;
           read_edge = cycle;
-          axil_arvalid = 1'b0;
+          next_axil_arvalid = 1'b0;
         end
       end
       axi_write_waiting = 1;
       axi_read_waiting = 1;
-      axil_bready = 1'b1;
-      axil_rready = 1'b1;
-      while (axil_bready || axil_rready) begin
+      next_axil_bready = 1'b1;
+      next_axil_rready = 1'b1;
+      while (next_axil_bready || next_axil_rready) begin
         wait_cfg_edge();
-        if (axil_bready && sampled_axil_bvalid === 1'b1) begin
-          axil_bready = 1'b0;
+        if (next_axil_bready && sampled_axil_bvalid === 1'b1) begin
+          next_axil_bready = 1'b0;
           if (sampled_axil_bresp !== RESP_OKAY) fail("write answered other than OKAY");
         end
-        if (axil_rready && sampled_axil_rvalid === 1'b1) begin
-          axil_rready = 1'b0;
+        if (next_axil_rready && sampled_axil_rvalid === 1'b1) begin
+          next_axil_rready = 1'b0;
           data = sampled_axil_rdata;
         end
       end
