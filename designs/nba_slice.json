@@ -63,7 +63,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/slice.mk",
+    "config": "Makefile",
     "sdc": [
       "constraints/nba_slice_func.sdc",
       "constraints/nba_slice_shift.sdc"
