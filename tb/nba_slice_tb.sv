@@ -228,13 +228,25 @@ module nba_slice_tb;
   int ring_consumed = 0;
   bit ring_check = 0;
 
+  bit run_ended = 0;
+
+  // Report the verdict and end the run. A failing run also raises $error,
+  // so that the simulator exits with a nonzero status.
+  function automatic void end_run(string failure);
+    if (run_ended) return;
+    run_ended = 1;
+    if (failure == "") $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %s", failure);
+      $error("bench failed: %s", failure);
+    end
+    $finish;
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40) $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 400) begin
-      $display("BENCH FAIL: %0d errors, run stopped", errors);
-      $finish;
-    end
+    if (errors >= 400) end_run($sformatf("%0d errors, run stopped", errors));
   endfunction
 
   function automatic void note(string message);
@@ -275,8 +287,7 @@ module nba_slice_tb;
 
     if (cycle > WATCHDOG_CYCLES) begin
       fail("watchdog expired");
-      $display("BENCH FAIL: watchdog");
-      $finish;
+      end_run("watchdog");
     end
 
     // ports in reset
@@ -805,6 +816,74 @@ module nba_slice_tb;
       op = make_operation(MODE_PROJECTION, 7);
       run(op);
       stall_percent = 0;
+
+      note("value projection into word 21 with INIT, read out");
+      load_random(3'd2, 0, 64);
+      wait_loads();
+      op = make_operation(MODE_VALUE_PROJECTION, 0);
+      op.init = 1;
+      op.readout = 1;
+      op.vr_address = 21;
+      run(op);
+
+      note("value start with readout behind 16 held projection results");
+      value_start_behind_results(8);
+      note("value start with readout behind 14 held projection results");
+      value_start_behind_results(7);
+
+      note("value readout held by res_ready for the whole reduction");
+      op = make_operation(MODE_VALUE_PROJECTION, 0);
+      op.readout = 1;
+      op.vr_address = 21;
+      prepare(op);
+      stall_left = int'(WATCHDOG_CYCLES);
+      start(op);
+      cycles(400);
+      if (expected_results.size() != 1) fail("the readout beat left while res_ready was low");
+      stall_left = 0;
+      finish();
+    endtask
+
+    // The projection results fill the FIFO while res_ready is low, so the
+    // slice stays busy and must ignore the value start. The word is then
+    // accumulated once more, which shows whether the ignored start wrote it.
+    static task value_start_behind_results(int rows);
+      operation_t op;
+      int seen_before = results_seen;
+      op = make_operation(MODE_PROJECTION, rows);
+      prepare(op);
+      stall_left = int'(WATCHDOG_CYCLES);
+      start(op);
+      while (!bank.idle()) @(tick);
+      cycles(60);
+      if (results_seen != seen_before) fail("a res beat left while res_ready was low");
+      if (sampled_sts_busy !== 1'b1) fail($sformatf("sts_busy %b with %0d results held", sampled_sts_busy, 2 * rows));
+
+      // pulse a value start with readout into the busy slice
+      next_ctl_mode = MODE_VALUE_PROJECTION;
+      next_ctl_rows = '0;
+      next_ctl_slot = 1'b1;
+      next_ctl_vw_sel = 1'b0;
+      next_ctl_init = 1'b0;
+      next_ctl_readout = 1'b1;
+      next_ctl_vr_addr = 7'd21;
+      next_ctl_start = 1'b1;
+      cycles(1);
+      next_ctl_start = 1'b0;
+      scramble_fields();
+      cycles(300);
+
+      note($sformatf("res_ready rises with %0d results held", 2 * rows));
+      stall_left = 0;
+      finish();
+      if (results_seen != seen_before + 2 * rows)
+        fail($sformatf("%0d res beats after the held projection, expected %0d", results_seen - seen_before, 2 * rows));
+
+      op = make_operation(MODE_VALUE_PROJECTION, 0);
+      op.slot = 1;
+      op.readout = 1;
+      op.vr_address = 21;
+      run(op);
     endtask
 
     static task test_score();
@@ -1188,9 +1267,7 @@ module nba_slice_tb;
     if (row_errors_seen != row_errors_expected)
       fail($sformatf("%0d sts_row_error pulses, expected %0d", row_errors_seen, row_errors_expected));
     note($sformatf("%0d cycles", cycle));
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    end_run(errors == 0 ? "" : $sformatf("%0d errors", errors));
   end
 
 endmodule

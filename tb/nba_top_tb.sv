@@ -6,6 +6,7 @@ module nba_top_tb;
   import nba_model_pkg::*;
 
   localparam longint WATCHDOG_CYCLES = 60000;
+  localparam real DOT_RATE_TARGET = 0.95;
 
   // Ports
 
@@ -244,13 +245,25 @@ module nba_top_tb;
   bit axi_skew = 0;
   bit axi_slow_response = 0;
 
+  bit run_ended = 0;
+
+  // Report the verdict and end the run. A failing run also raises $error,
+  // so that the simulator exits with a nonzero status.
+  function automatic void end_run(string failure);
+    if (run_ended) return;
+    run_ended = 1;
+    if (failure == "") $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %s", failure);
+      $error("bench failed: %s", failure);
+    end
+    $finish;
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 40) $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 400) begin
-      $display("BENCH FAIL: %0d errors, run stopped", errors);
-      $finish;
-    end
+    if (errors >= 400) end_run($sformatf("%0d errors, run stopped", errors));
   endfunction
 
   function automatic void note(string message);
@@ -335,8 +348,7 @@ module nba_top_tb;
 
     if (cycle > WATCHDOG_CYCLES) begin
       fail("watchdog expired");
-      $display("BENCH FAIL: watchdog");
-      $finish;
+      end_run("watchdog");
     end
 
     // ports of the core domain in reset
@@ -1088,6 +1100,8 @@ module nba_top_tb;
       note($sformatf("%0d egress beats, window of %0d beats in %0d cycles", total, last - first,
                      egress_times[last] - egress_times[first]));
       $display("FIGURE dot_rate %0.4f", rate);
+      if (rate < DOT_RATE_TARGET)
+        fail($sformatf("dot_rate %0.4f is below the target of %0.2f", rate, DOT_RATE_TARGET));
     endtask
 
     static task test_stalls();
@@ -1200,6 +1214,18 @@ module nba_top_tb;
         wait_ingress_idle();
       end
       op.readout = 1;
+      run_operation(op);
+
+      note("score times value on all slices, each with its own score tile");
+      for (int s = 0; s < 8; s++) send_random(8'(1 << s), 3'd4, 0, 32, 0);
+      send_random(8'hFF, 3'd2, 0, 64, 0);
+      wait_ingress_idle();
+      op = make_operation(MODE_SCORE_TIMES_VALUE, 8'hFF, 0);
+      op.init = 1;
+      op.readout = 1;
+      op.vr_address = 64;
+      run_operation(op);
+      op.init = 0;
       run_operation(op);
     endtask
 
@@ -1734,9 +1760,7 @@ module nba_top_tb;
       flow::report_pending();
     end
     note($sformatf("%0d cycles", cycle));
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+    end_run(errors == 0 ? "" : $sformatf("%0d errors", errors));
   end
 
 endmodule
