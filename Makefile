@@ -31,25 +31,26 @@ define signature
 endef
 
 # Technology set-up
-tech: $(TECH_DIR)/tech.tcl
+TECH_FILES := $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(TECH_DIR)/tracks.tcl
+tech: $(TECH_FILES)
 
 $(TECH_DIR)/tech.sig: FORCE
 	$(call signature,flow/tech/generate.tcl,$(FLOW_HOME))
 
-$(TECH_DIR)/tech.tcl: $(TECH_DIR)/tech.sig
+$(TECH_FILES) &: $(TECH_DIR)/tech.sig
 	tclsh flow/tech/generate.tcl $(TECH_DIR)
 
 # Slice sources
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nba_slice.json"))["files"]))')
 SLICE_ENV = DESIGN=nba_slice TECH_DIR=$(TECH_DIR) RESULT_DIR=$(SLICE_DIR) \
 	SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
-SLICE_COMMON := flow/common.tcl flow/scan.tcl $(TECH_DIR)/tech.tcl
+SLICE_COMMON := flow/common.tcl flow/scan.tcl $(TECH_FILES)
 
 # Slice synthesis
 synth-slice: $(SLICE_DIR)/synth.v
 
-$(SLICE_DIR)/synth.sig: $(TECH_DIR)/tech.tcl FORCE
-	$(call signature,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(TECH_DIR)/tech.tcl,$(SYNTH))
+$(SLICE_DIR)/synth.sig: $(TECH_FILES) FORCE
+	$(call signature,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(TECH_FILES),$(SYNTH))
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.sig
 	$(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" $(SYNTH_RUN) 2>&1 | tee $(SLICE_DIR)/synth.log
@@ -65,7 +66,7 @@ $(SLICE_DIR)/$(1).odb: $(SLICE_DIR)/$(1).sig
 	$$(SLICE_ENV) $$(PNR_RUN) -log $(SLICE_DIR)/$(1).log flow/slice/$(1).tcl
 endef
 
-$(eval $(call slice_stage,floorplan,synth.v,$(SLICE_SDC)))
+$(eval $(call slice_stage,floorplan,synth.v,))
 $(eval $(call slice_stage,grid,floorplan.odb,))
 $(eval $(call slice_stage,scan,grid.odb,))
 $(eval $(call slice_stage,place,scan.odb,$(SLICE_SDC)))

@@ -15,7 +15,11 @@ ci-function:
 	$(SIGNOFF) run signoff/nba_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
 # Full-size flow as far as it goes
-ci-flow: place-slice place-top
+# The top reads the slice's views, which exist only once the slice has run,
+# so the two levels run one after the other.
+ci-flow:
+	$(MAKE) place-slice
+	$(MAKE) place-top
 
 # Constraints and taps on the placed layouts
 ci-early: ci-flow

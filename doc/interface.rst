@@ -265,7 +265,9 @@ hold (see `Ring`_) keeps the FIFO from overflowing.
 From the edge at which the sequencer presents a row's last staging read address
 (stage E0) to the edge at which the accumulated result is first valid at the
 slice's ``res_`` port, at most 9 cycles pass while ``res_ready`` is high. The
-pipeline gives 7.
+pipeline gives 7. In score mode, while ``res_ready`` is high and the result FIFO
+is empty, the res beat of a chunk that the slice consumes at edge ``t`` is valid
+from edge ``t + 7``, so it can transfer at edge ``t + 8``.
 
 Ring
 ----

@@ -9,10 +9,10 @@ TOP_VIEWS := $(TOP_DIR)/slice
 
 # Top sources
 # The slice is hardened, so its RTL stays out and synthesis links its view.
-# Only the package, the clock gate and the synchronizer are shared.
+# Only the package, the clock gate and the synchronizer serve both levels.
 TOP_RTL := $(shell python3 -c 'import json; \
-	shared = {"rtl/nba_pkg.sv", "rtl/nba_clock_gate.sv", "rtl/nba_sync.sv"}; \
-	slice = set(json.load(open("designs/nba_slice.json"))["files"]) - shared; \
+	both = {"rtl/nba_pkg.sv", "rtl/nba_clock_gate.sv", "rtl/nba_sync.sv"}; \
+	slice = set(json.load(open("designs/nba_slice.json"))["files"]) - both; \
 	print(" ".join(f for f in json.load(open("design.json"))["files"] if f not in slice))')
 
 # Slice views

@@ -59,7 +59,7 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after the floorplan"
+reason = "scan flops are swapped in and chains stitched after the floorplan; the scan and test controls are low in functional use"

@@ -148,6 +148,7 @@ proc region {name boxes patterns} {
     if {[$inst getGroup] ne "NULL"} {
       continue
     }
+    # Match names without the escapes of their brackets
     set inst_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
       if {[string match $pattern $inst_name]} {
@@ -170,7 +171,6 @@ foreach position [lsort -integer [array names slice_inst]] {
     [list [literal u_port_$position].*]
 }
 set middle [expr {$die_width / 2}]
-
 
 # Check slice pins on track
 set off_track 0

@@ -36,8 +36,11 @@ if {$placed} {
 }
 
 # Write abstract and timing view
+# The abstract closes the slice's layers inside but keeps its shapes within
+# 2 um of the edge. A fully closed layer would also cover the edge pins, and
+# the router could reach none of them cleanly.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/nba_slice.lef
+  write_abstract_lef -edge_detail 2 $views/nba_slice.lef
 }
 write_timing_model -library_name nba_slice_$view $views/nba_slice_$view.lib
 puts "slice views: wrote $views/nba_slice_$view.lib"
