@@ -199,6 +199,16 @@ module nba_slice_tb;
   longint busy_expected_until = 0;
   longint idle_from = 0;
 
+  // score result latency: consume edge of every chunk, transfer edge of
+  // every res beat, and res_ready at the last 16 edges
+  localparam int SCORE_LATENCY = 8;
+  longint score_consumed_at[$];
+  realtime score_consumed_time[$];
+  longint score_transfer_at[$];
+  int score_latency_next = 0;
+  int score_latency_checked = 0;
+  bit ready_history[16];
+
   // row errors
   int row_errors_expected = 0;
   int row_errors_seen = 0;
@@ -283,6 +293,7 @@ module nba_slice_tb;
     if (in_reset) begin
       reset_last = cycle;
       reset_seen = 1;
+      clear_score_latency();
     end
 
     if (cycle > WATCHDOG_CYCLES) begin
@@ -327,10 +338,47 @@ module nba_slice_tb;
     // results
     if (sampled_res_valid === 1'b1 && res_ready) check_result();
     if ($isunknown(sampled_res_valid)) fail("res_valid unknown");
+    ready_history[cycle % 16] = res_ready;
+    check_score_latency();
   endtask
+
+  // A chunk consumed at edge t whose beat finds the result FIFO empty
+  // (every earlier beat gone by edge t + 7) must transfer at edge t + 8 if
+  // res_ready is high from edge t + 1 to t + 8. A beat is judged after it
+  // has transferred, so that a late one reports its edge.
+  task automatic check_score_latency();
+    while (score_latency_next < score_consumed_at.size() &&
+           cycle >= score_consumed_at[score_latency_next] + SCORE_LATENCY) begin
+      int k = score_latency_next;
+      longint t = score_consumed_at[k];
+      longint expected = t + SCORE_LATENCY;
+      bit ready = 1;
+      bit empty;
+      if (score_transfer_at.size() <= k && cycle < expected + 200) break;
+      empty = k == 0 || (score_transfer_at.size() >= k && score_transfer_at[k - 1] < expected);
+      for (longint e = t + 1; e <= expected; e++) ready &= ready_history[e % 16];
+      score_latency_next++;
+      if (!ready || !empty) continue;
+      score_latency_checked++;
+      if (score_transfer_at.size() <= k)
+        fail($sformatf("score beat %0d of the chunk consumed at edge %0d (%0.3f ns) did not transfer by edge %0d",
+                       k, t, score_consumed_time[k], cycle));
+      else if (score_transfer_at[k] != expected)
+        fail($sformatf("score beat %0d of the chunk consumed at edge %0d (%0.3f ns) transferred at edge %0d, expected %0d",
+                       k, t, score_consumed_time[k], score_transfer_at[k], expected));
+    end
+  endtask
+
+  function automatic void clear_score_latency();
+    score_consumed_at.delete();
+    score_consumed_time.delete();
+    score_transfer_at.delete();
+    score_latency_next = 0;
+  endfunction
 
   task automatic check_result();
     result_times.push_back(cycle);
+    if (ring_check) score_transfer_at.push_back(cycle);
     if (expected_results.size() == 0) begin
       fail($sformatf("res beat %h (user %b) that was not expected", sampled_res_data, sampled_res_user));
       return;
@@ -391,6 +439,8 @@ module nba_slice_tb;
         fail($sformatf("ring chunk %0d at the slice (head %0d, from slice %0d) is not the expected chunk",
                        ring_consumed, hop[dut_stop].head, hop[dut_stop].source));
       ring_consumed++;
+      score_consumed_at.push_back(cycle);
+      score_consumed_time.push_back($realtime - period_ns / 2.0);
     end
 
     if (ring_hold) return;
@@ -665,6 +715,8 @@ module nba_slice_tb;
             chunks.push_back(row_chunk(ring_rows_of[order[i].slice], int'(order[i].row), c));
         ring_expected = chunks;
         ring_consumed = 0;
+        clear_score_latency();
+        score_latency_checked = 0;
         ring_check = op.members[slice_id];
         dut_injects = op.members[slice_id];
         dut_injected = 0;
@@ -751,6 +803,9 @@ module nba_slice_tb;
       bank.credits_while_closed = 0;
       if (ring_check && ring_consumed != ring_expected.size())
         fail($sformatf("the slice consumed %0d ring chunks of %0d", ring_consumed, ring_expected.size()));
+      if (ring_check)
+        note($sformatf("%0d of %0d score beats checked for transfer at edge t + %0d", score_latency_checked,
+                       score_transfer_at.size(), SCORE_LATENCY));
       if (dut_injects && dut_injected != 32 * ring_rows)
         fail($sformatf("the slice injected %0d chunks of %0d", dut_injected, 32 * ring_rows));
       ring_check = 0;
