@@ -79,3 +79,9 @@ set_input_delay {*}$core -min 0 $test_inputs
 set_input_delay {*}$core -max $share $test_inputs
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 set_output_delay {*}$core -max $share [get_ports scan_out]
+
+# scan ports in functional use
+# Set the scan input false in func mode: scan_en is held low, so no register samples it. The top testbench drives scan_in at random in every functional run and checks every output against the model.
+set_false_path -from [get_ports scan_in]
+# Set the scan output false in func mode: it carries no functional data, only the last register of the chain.
+set_false_path -to [get_ports scan_out]

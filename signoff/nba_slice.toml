@@ -3,10 +3,14 @@
 include = "signoff/nba_slice.limits.toml"
 design = "designs/nba_slice.json"
 
+# build folder, which a run can point at a saved copy
+[vars]
+build = "build/nba_slice"
+
 [files]
-synth = "build/nba_slice/synth.v"
-def = "build/nba_slice/final.def"
-gds = "build/nba_slice/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # modes
 [[mode]]
@@ -63,3 +67,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan; the scan and test controls are low in functional use"
+
+# inputs that the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["slice_id"]
+reason = "the top ties each slice to its position as the plan gives it; no slice function reads it, because the ring stops, not the slices, remove chunks by source"
