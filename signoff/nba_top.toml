@@ -1,6 +1,6 @@
 # Salak-NBA top sign-off
 
-include = "signoff/nba_top.limits.toml"
+include = ["signoff/nba_top.limits.toml", "signoff/nba_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -61,3 +61,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan; the scan and test controls are low in functional use"
+
+# generated views that are committed
+[[rebuilt]]
+committed = "signoff/nba_top_bumps.toml"
+built = "build/nba_top/bumps.toml"
