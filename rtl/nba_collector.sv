@@ -49,12 +49,14 @@ module nba_collector
   logic [SLICES-1:0]     priority_mask;
   logic [SLICES-1:0]     request;
   logic [SLICES-1:0]     masked_request;
-  logic [SLICES-1:0]     pick_from;
+  logic [SLICES-1:0]     masked_onehot;
+  logic [SLICES-1:0]     request_onehot;
   logic [SLICES-1:0]     next_onehot;
   logic [2:0]            next_grant;
   logic                  next_valid;
   logic [2:0]            grant;
   logic [SLICES-1:0]     grant_onehot;
+  logic [SLICES-1:0][1:0][GROUP_SLOTS-1:0] slot_select;
   logic                  grant_valid;
   logic                  group_move;
   logic [CHUNK_BITS-1:0] grant_data;
@@ -88,8 +90,15 @@ module nba_collector
     logic [LANE_BITS-1:0] even_value;
     logic [LANE_BITS-1:0] odd_value;
     logic [GROUP_SLOTS-1:0] hit;
+    logic                 link_reset;
 
     // carry results towards the egress
+    // The transport stages and the ready towards the slice port follow a registered copy of
+    // the reset, one cycle late, so that the long reset net gates no handshake at the port.
+    always_ff @(posedge clk) begin
+      link_reset <= rst;
+    end
+
     assign stage_valid[0] = res_valid[k];
     assign res_ready[k] = stage_ready[0];
     assign stage_data[0] = {res_last[k], res_data[k*RES_BITS +: RES_BITS]};
@@ -97,7 +106,8 @@ module nba_collector
 
     for (genvar s = 0; s < STAGES; s++) begin : g_stage
       nba_skid #(
-        .WIDTH (RES_BITS + 1)
+        .WIDTH       (RES_BITS + 1),
+        .LOCAL_RESET (1'b1)
       ) u_stage (
         .clk       (clk),
         .rst       (rst),
@@ -120,7 +130,7 @@ module nba_collector
     assign pipe_busy[k] = |stage_busy;
 
     // pack results into two group buffers
-    assign beat_ready[k] = !full[write_select] && !rst;
+    assign beat_ready[k] = !full[write_select] && !link_reset;
     assign accept = beat_valid[k] && beat_ready[k];
     assign group_end = beat_last[k] || (index == (score_mode ? 3'd7 : 3'd3));
 
@@ -200,8 +210,9 @@ module nba_collector
 
   // Pick the lowest request above the last grant, else the lowest request.
   assign masked_request = request & priority_mask;
-  assign pick_from = (masked_request != '0) ? masked_request : request;
-  assign next_onehot = pick_from & (~pick_from + 1'b1);
+  assign masked_onehot = masked_request & (~masked_request + 1'b1);
+  assign request_onehot = request & (~request + 1'b1);
+  assign next_onehot = (masked_request != '0) ? masked_onehot : request_onehot;
   assign next_valid = (request != '0);
 
   always_comb begin
@@ -213,16 +224,24 @@ module nba_collector
     end
   end
 
+  // A granted group is full, so its entry and filled slots hold until it leaves, and the
+  // slot selects of the group multiplexer can be registered with the grant.
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_valid <= 1'b0;
       grant <= '0;
       grant_onehot <= '0;
+      slot_select <= '0;
       priority_mask <= '1;
     end else if (!grant_valid || group_move) begin
       grant_valid <= next_valid;
       grant <= next_grant;
       grant_onehot <= next_onehot;
+      for (int k = 0; k < SLICES; k++) begin
+        for (int e = 0; e < 2; e++) begin
+          slot_select[k][e] <= (next_onehot[k] && read_entry[k] == 1'(e)) ? group_filled[k][e] : '0;
+        end
+      end
       if (next_valid) begin
         priority_mask <= ~(next_onehot | (next_onehot - 1'b1));
       end
@@ -239,7 +258,7 @@ module nba_collector
     for (int k = 0; k < SLICES; k++) begin
       for (int e = 0; e < 2; e++) begin
         for (int j = 0; j < GROUP_SLOTS; j++) begin
-          if (grant_onehot[k] && read_entry[k] == 1'(e) && group_filled[k][e][j]) begin
+          if (slot_select[k][e][j]) begin
             grant_data[j*LANE_BITS +: LANE_BITS] = grant_data[j*LANE_BITS +: LANE_BITS] | group_word[k][e][j];
           end
         end

@@ -73,9 +73,13 @@ module nba_dist
   end
 
   // pass west to the node between slices 0 and 1
+  // The nodes sit far from the reset synchronizer and take ld_ready late, so each keeps its
+  // own reset register, one cycle behind the root, and keeps ld_ready off its clock gates.
   nba_skid #(
-    .WIDTH    (LOAD_BITS),
-    .BRANCHES (2)
+    .WIDTH       (LOAD_BITS),
+    .BRANCHES    (2),
+    .LOCAL_RESET (1'b1),
+    .LATE_READY  (1'b1)
   ) u_node_01 (
     .clk       (clk),
     .rst       (rst),
@@ -92,8 +96,10 @@ module nba_dist
 
   // pass east to the node between slices 4 and 5
   nba_skid #(
-    .WIDTH    (2 + LOAD_BITS),
-    .BRANCHES (3)
+    .WIDTH       (2 + LOAD_BITS),
+    .BRANCHES    (3),
+    .LOCAL_RESET (1'b1),
+    .LATE_READY  (1'b1)
   ) u_node_45 (
     .clk       (clk),
     .rst       (rst),
@@ -110,8 +116,10 @@ module nba_dist
 
   // pass on to the node between slices 6 and 7
   nba_skid #(
-    .WIDTH    (LOAD_BITS),
-    .BRANCHES (2)
+    .WIDTH       (LOAD_BITS),
+    .BRANCHES    (2),
+    .LOCAL_RESET (1'b1),
+    .LATE_READY  (1'b1)
   ) u_node_67 (
     .clk       (clk),
     .rst       (rst),

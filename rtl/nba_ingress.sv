@@ -45,8 +45,10 @@ module nba_ingress
   logic                  forward;
 
   // take beats through a skid buffer
+  // The distribution's ready carries ld_ready of slices 2 and 3, so keep it off the clock gates.
   nba_skid #(
-    .WIDTH (CHUNK_BITS + 1)
+    .WIDTH      (CHUNK_BITS + 1),
+    .LATE_READY (1'b1)
   ) u_input (
     .clk       (clk),
     .rst       (rst),

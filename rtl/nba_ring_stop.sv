@@ -37,6 +37,7 @@ module nba_ring_stop
   logic offer_pass;
   logic offer_chunk;
   logic slot_free;
+  logic slot_open;
   logic pass;
   logic inject;
   logic forward_valid;
@@ -54,7 +55,10 @@ module nba_ring_stop
   assign inject = has_turn && offer_chunk && slot_free && !pass && !place_turn;
   assign forward_valid = in_valid && (in_source != POSITION);
 
-  assign tx_ready = inject && !hold && !rst;
+  // Take tx_valid and the pass bit only at the last gate, because they arrive late from the slice.
+  // A chunk offer never passes, so !pass adds nothing to tx_ready.
+  assign slot_open = has_turn && slot_free && !place_turn && !hold && !rst;
+  assign tx_ready = tx_valid && !tx_tag[6] && slot_open;
 
   // move valid bits and the turn
   // Place the turn at a score start even under hold, because the start is a single pulse.

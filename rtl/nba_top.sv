@@ -1160,9 +1160,13 @@ module nba_top
   // check handshakes and the turn
   assert property (@(posedge core_clk) !(checking === 1'b1) || !(core_reset && ingress_valid && ingress_ready));
 
+  // Slices 2 and 3 load from the ingress register. The other slices load from a distribution
+  // node, which is in reset in the same cycles as the stage below the slice.
   for (genvar k = 0; k < SLICES; k++) begin : g_check
+    localparam bit FROM_ROOT = (k == 2) || (k == 3);
+
     assert property (@(posedge core_clk)
-      !(checking === 1'b1) || !((!slice_rst_n[k] || core_reset) && ld_valid[k] && ld_ready[k]));
+      !(checking === 1'b1) || !((!slice_rst_n[k] || (FROM_ROOT && core_reset)) && ld_valid[k] && ld_ready[k]));
     assert property (@(posedge core_clk) !(checking === 1'b1) || !(!slice_rst_n[k] && res_valid[k] && res_ready[k]));
   end
 
