@@ -7,7 +7,6 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
-scan_paths set_false_path
 
 # Build the tree
 # The slice models carry their own clock latency, which the builder balances
@@ -18,7 +17,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-scan_paths set_false_path
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
@@ -28,8 +26,6 @@ detailed_placement
 check_placement
 
 # Report
-# The scan paths count again here, as the constraints give them.
-scan_paths unset_path_exceptions
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

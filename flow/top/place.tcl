@@ -6,7 +6,6 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
-scan_paths set_false_path
 set block [ord::get_db_block]
 
 proc dbu {microns} {
@@ -37,8 +36,6 @@ detailed_placement
 check_placement
 
 # Report at the slow corner
-# The scan paths count again here, as the constraints give them.
-scan_paths unset_path_exceptions
 estimate_parasitics -placement
 report_setup place
 report_checks -path_delay max -group_path_count 5 -format end > $build/place_ends.txt

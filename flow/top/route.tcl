@@ -8,7 +8,6 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
-scan_paths set_false_path
 
 # Route globally on M2 to M7
 # Clock nets start on M4. Above the slices only M7 is free, and it runs
@@ -29,8 +28,6 @@ global_route -congestion_report_file $build/route_congestion.rpt
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
 
 # Report on routed estimates
-# The scan paths count again here, as the constraints give them.
-scan_paths unset_path_exceptions
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
   puts "route: setup and hold at $corner"

@@ -29,27 +29,9 @@ if {[info exists corners_used] && "ff" in $corners_used} {
 # functional constraints still time them, and their budgets cannot be met
 # across the die, so the repair would stop short on them. Reports are made
 # after the exceptions are taken back.
-proc scan_paths {command} {
-  foreach {side objects} [list \
-      -to [get_pins -quiet -hierarchical */SI] \
-      -from [get_ports -quiet scan_in*] \
-      -to [get_ports -quiet scan_out*] \
-      -to [get_pins -quiet u_slice_*/scan_in] \
-      -through [get_pins -quiet u_slice_*/scan_out]] {
-    if {[llength $objects] > 0} {
-      $command -setup $side $objects
-    }
-  }
-}
-
-# Report setup with and without the scan paths
+# Report setup
 proc report_setup {stage} {
-  puts "$stage: setup, constraints as given"
+  puts "$stage: setup"
   report_worst_slack -max -digits 1
   report_tns -digits 1
-  scan_paths set_false_path
-  puts "$stage: setup, scan paths set aside"
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  scan_paths unset_path_exceptions
 }
