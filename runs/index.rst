@@ -1,0 +1,80 @@
+Runs
+====
+
+One row per run that decided something, newest first. WNS and TNS are setup at
+SS, hold is the worst hold slack at SS or FF, all in ps. Overflow is global
+routing's, DRC the router's violation count. Area is standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - top-second-place
+     - top
+     - clock tree
+     - +20.3 placed, -52.8 after tree
+     - 0 placed, -405 after tree
+     - met
+     - not run
+     - not run
+     - 6,907
+     - top-first-route.rst
+   * - slice-signoff-1
+     - slice
+     - sign-off, whole run
+     - +5.0 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 7,040
+     - slice-signoff-1.rst
+   * - slice-route
+     - slice
+     - final, views
+     - +6.2 extracted
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 7,040
+     - slice-signoff-1.rst
+   * - top-first-route
+     - top
+     - detailed route (stopped)
+     - -242.6 global route
+     - -39,541.6
+     - met at tree
+     - none
+     - 46,400
+     - 7,200
+     - top-first-route.rst
+   * - slice-first-route
+     - slice
+     - final
+     - -28.5 (-30.4 port path)
+     - -28.5
+     - -17.3
+     - 0
+     - 5
+     - 7,475
+     - slice-first-route.rst
+   * - first-synthesis
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - first-synthesis.rst
