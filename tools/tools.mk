@@ -16,3 +16,5 @@ SIM_RUN = $(SIM) sim
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+include tools/equiv.mk
