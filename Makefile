@@ -9,15 +9,21 @@ SLICE_SDC ?= constraints/nba_slice_func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Remove a stage's output when its recipe fails
+# The final stage writes its database ahead of the timing gate, and a kept
+# database would let the next run pass the stage by.
+.DELETE_ON_ERROR:
+
 include tools/tools.mk
 -include flow/top.mk
 
 .PHONY: FORCE help tech synth-slice floorplan-slice grid-slice scan-slice \
-	place-slice cts-slice route-slice final-slice views-slice clean-slice
+	place-slice cts-slice route-slice final-slice views-slice clean-slice test-gates
 
 help:
 	@echo "targets: tech synth-slice floorplan-slice grid-slice scan-slice place-slice"
 	@echo "         cts-slice route-slice final-slice views-slice clean-slice"
+	@echo "         test-gates equiv-slice"
 	@echo "settings: THREADS=$(THREADS) SLICE_SDC=$(SLICE_SDC)"
 
 # Content signatures
@@ -73,6 +79,13 @@ $(eval $(call slice_stage,place,scan.odb,$(SLICE_SDC)))
 $(eval $(call slice_stage,cts,place.odb,$(SLICE_SDC)))
 $(eval $(call slice_stage,route,cts.odb,$(SLICE_SDC)))
 $(eval $(call slice_stage,final,route.odb,$(SLICE_SDC)))
+
+# Gate test
+# The place stage must stop on a constraint that names a missing port.
+GATE_CASE := tests/cases/gates_missing_port.sdc
+test-gates: $(SLICE_DIR)/scan.odb
+	! $(SLICE_ENV) SDC_FILE=$(GATE_CASE) $(PNR_RUN) -log $(SLICE_DIR)/test_gates.log flow/slice/place.tcl >/dev/null 2>&1 && \
+	  grep -q "gate: sdc_matches failed" $(SLICE_DIR)/test_gates.log && echo "test-gates: the place stage stopped at sdc_matches as expected"
 
 floorplan-slice: $(SLICE_DIR)/scan.odb
 grid-slice: $(SLICE_DIR)/grid.odb

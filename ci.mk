@@ -5,9 +5,9 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS := $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(wildcard $(KIT_LEF)/asap7sc7p5t_DFF*.lef)
 MACRO_LEFS := $(wildcard $(KIT_LEF)/fakeram*.lef)
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equiv
 
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks ci-equiv
 
 # RTL, testbenches and mutants at both levels
 ci-function:
@@ -16,9 +16,10 @@ ci-function:
 
 # Full-size flow as far as it goes
 # The top reads the slice's views, which exist only once the slice has run,
-# so the two levels run one after the other.
+# so the two levels run one after the other. The slice is routed.
 ci-flow:
-	$(MAKE) place-slice
+	$(MAKE) final-slice views-slice
+	$(MAKE) test-gates
 	$(MAKE) place-top
 
 # Constraints and taps on the placed layouts
@@ -34,3 +35,9 @@ ci-checks: ci-flow
 	  --settings flow/top/*.tcl --chains 8
 	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
 	python3 scripts/vt_share.py $(TOP_DIR)/placed.def
+
+# Routed slice against its RTL
+# The proof runs after the layout checks, so that a proof left open
+# within its budget does not hide their results.
+ci-equiv: ci-flow ci-early ci-checks
+	$(MAKE) equiv-slice

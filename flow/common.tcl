@@ -40,6 +40,123 @@ proc open_stage {stage {corners ss}} {
   puts "stage: opened $::result_dir/$stage.odb at corners $corners"
 }
 
+# Flow gates
+# Each gate ends the stage with an error when its check fails. Slack and
+# router violations can be let through by a row of signoff/pending whose
+# first word is the gate's key and whose second is the worst figure
+# allowed (ps of slack, or a violation count), followed by the reason.
+set pending_file signoff/pending
+if {[info exists ::env(FLOW_PENDING)]} {
+  set pending_file $::env(FLOW_PENDING)
+}
+
+# Stop on a failed gate
+proc gate {key passed detail} {
+  if {!$passed} {
+    error "gate: $key failed, $detail"
+  }
+  puts "gate: $key passed, $detail"
+}
+
+# Look up the allowed figure of a key
+proc pending_limit {key default} {
+  if {![file exists $::pending_file]} {
+    return $default
+  }
+  set channel [open $::pending_file]
+  set rows [split [read $channel] "\n"]
+  close $channel
+  foreach row $rows {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s} $row -> name figure] && $name eq $key} {
+      puts "gate: $key allows $figure by $::pending_file"
+      return $figure
+    }
+  }
+  return $default
+}
+
+# Read constraints that must all match
+# The timer only warns where a name or pattern finds nothing, and the
+# command it belongs to then constrains less than it says.
+proc read_checked_sdc {file} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  set misses [regexp -all -line -inline {^\[WARNING STA-[0-9]+\] .*(?:not found|does nothing).*$} $log]
+  gate sdc_matches [expr {[llength $misses] == 0}] \
+    "[llength $misses] empty patterns in $file[join [lmap miss $misses {string cat "\n  " $miss}] {}]"
+}
+
+# Check constraints for gaps
+# Unconstrained endpoints, unclocked registers, missing port delays and
+# combinational loops all fail. Scan inputs (SI) are passed over, because
+# the chain's first flop can read as unconstrained from the scan input
+# port, and the shift constraints time the chain at sign-off.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set log [utl::teeStringEnd]
+  set faults {}
+  set unconstrained 0
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: .*unconstrained endpoint} $line]} {
+      set unconstrained 1
+    } elseif {[regexp {^Warning: } $line]} {
+      set unconstrained 0
+      lappend faults $line
+    } elseif {$unconstrained && [regexp {^\s+(\S+)$} $line -> pin] && ![string match */SI $pin]} {
+      lappend faults "unconstrained $pin"
+    }
+  }
+  gate constraints [expr {[llength $faults] == 0}] \
+    "[llength $faults] faults from check_setup[join [lmap fault [lrange $faults 0 19] {string cat "\n  " $fault}] {}]"
+}
+
+# Check that every cell has its supplies
+proc check_supplies {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  gate supplies [expr {[llength $floating] == 0}] \
+    "[llength $floating] supply pins unconnected [lrange $floating 0 9]"
+}
+
+# Check setup and hold slack over all corners
+proc gate_slack {stage} {
+  set key flow_slack_${::design}_$stage
+  set limit [pending_limit $key 0]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  gate $key [expr {$setup >= $limit && $hold >= $limit}] \
+    [format "setup WNS %.1f ps, hold WNS %.1f ps, limit %s ps" $setup $hold $limit]
+}
+
+# Check the routed wiring
+# The design rules are checked as the router checks them, after the
+# repair rounds that route again.
+proc gate_routing {} {
+  set report $::result_dir/route_check.rpt
+  drt::check_drc -output_file $report -fixed_pairs off
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  set violations 0
+  if {$category ne "NULL"} {
+    set violations [$category getMarkerCount]
+  }
+  set key flow_drc_${::design}_route
+  set limit [pending_limit $key 0]
+  gate $key [expr {$violations <= $limit}] "$violations router violations, limit $limit, in $report"
+  set faults [check_wiring]
+  gate wiring [expr {$faults == 0}] "$faults opens or dead ends"
+}
+
 # Read constraints and wire values
 # With free_test set, the scan enable loses its case analysis, so that
 # shift paths are timed and get hold repair in the functional run. Test
@@ -47,7 +164,7 @@ proc open_stage {stage {corners ss}} {
 # against the functional clock.
 set test_ports {scan_en}
 proc read_constraints {{free_test 0}} {
-  read_sdc $::sdc_file
+  read_checked_sdc $::sdc_file
   if {$free_test} {
     unset_case_analysis [get_ports $::test_ports]
   }

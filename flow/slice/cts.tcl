@@ -15,6 +15,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 # Time with the tree
 estimate_parasitics -placement
 time_with_tree 1
+check_constraints
 report_clock_skew
 report_slack tree
 
@@ -38,6 +39,7 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_slack cts
+gate_slack cts
 report_area cts
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $result_dir/cts_paths.txt

@@ -8,7 +8,10 @@ filler_placement $fill_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Write the layout
 # The database and DEF are written before extraction, which drops the
@@ -24,7 +27,9 @@ write_gds -tech $klayout_tech -cells $cell_gds -allow_empty {fakeram.*} $result_
 # constraints as they are, with the scan enable held.
 extract_for_timing $result_dir/final.spef
 time_with_tree
+check_constraints
 report_slack final
+gate_slack final
 report_area final
 report_clock_skew
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $result_dir/final_paths.txt

@@ -7,6 +7,7 @@ open_stage floorplan
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid

@@ -30,6 +30,7 @@ scan_stitch scan_in scan_out [expr {20 * $row_height}]
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell $buffer_cell -net test_mode
 global_placement -incremental -timing_driven -density $density
+check_constraints
 
 # Repair slew, load and fanout
 # The scan enable is timed from here on, so its tree is built for speed.
@@ -51,6 +52,7 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_slack placed
+gate_slack place
 report_area placed
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout} \
   > $result_dir/place_paths.txt

@@ -3,6 +3,7 @@
 source flow/common.tcl
 open_stage cts {ss ff}
 time_with_tree 1
+check_constraints
 
 # Set routing layers
 # Signals use M2-M6 and clocks M4-M6; M1 carries only cell pins and rails.
@@ -45,6 +46,9 @@ repair_routed_timing -hold_margin 6 -extract_args $extract_args -route_args $rou
 set_dont_use $hold_cells
 report_slack routed
 report_area routed
-check_wiring
+
+# Check routing and slack
+gate_routing
+gate_slack route
 
 save_stage route

@@ -13,6 +13,7 @@ scan_swap scan_en {*first_stage*}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 
 report_area scan
 save_stage scan
