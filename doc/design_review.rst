@@ -39,7 +39,8 @@ covers it. Top bench runs are in ``nba_top_tb`` and slice bench runs in
      - Output-stationary reduction. The sums stay in the array for 256 cycles,
        weights stream from one value-weight macro at one word a cycle, and the
        value-result macro is read once and written once per reduction.
-     - slice bench ``test=value``, top bench ``test=value``
+     - slice bench ``test=value``, top bench ``test=value``, assertion in the
+       slice RTL of at most one access a cycle per SRAM
    * - DR-3
      - Both resets asserted at power-up. The cfg clock gate's enable is cleared
        with the divider, so ``cfg_clk`` stops and the cfg registers get no reset
@@ -96,7 +97,9 @@ covers it. Top bench runs are in ``nba_top_tb`` and slice bench runs in
      - moderate
      - One 32-bit lane per engine on ``res_data``. The throughput target holds
        only for 1 or 2 engines, and a move to 3 is reviewed again first.
-     - slice bench ``test=projection``
+     - assertion in the slice RTL (at most 9 cycles from the last E0 to
+       ``res_valid``), slice bench ``test=score`` (exact score latency at the
+       port)
    * - DR-9
      - In projection a half frees at the swap and the credits go out only then,
        so the engines wait for the credit round trip plus packing on each row
@@ -121,7 +124,8 @@ covers it. Top bench runs are in ``nba_top_tb`` and slice bench runs in
        than the top can accept.
      - moderate
      - The slice's ``row_`` outputs get 375 ps (50% plus the top's drop).
-     - slice and top sign-off timing, flat timing
+     - slice and top sign-off timing, flat timing; still open at the top,
+       where the row outputs miss after the clock tree (``signoff/pending``)
    * - DR-12
      - An interrupt port named ``irq`` does not match ``axil_*``, so the
        catch-all asks for at least 689.6 ps of output delay, and an SDC written
