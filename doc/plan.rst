@@ -248,9 +248,10 @@ multiple of the M3 pitch (36 nm), the M5 pitch (48 nm) and the site width
 (54 nm). Note that a pin at ``x`` inside a slice of width ``W`` lands at
 ``x0 + W - x`` in a mirrored slice placed at ``x0``. The kit's M5 tracks start
 12 nm from the origin, so a pin on such a track in R0 would lie 24 nm off the
-top's track in MY. The slice therefore puts its signal pins on M5 only, and both
-levels create their M5 tracks at an offset of half a pitch (24 nm), which a
-mirror maps onto itself.
+top's track in MY. The slice therefore puts its signal pins on M5 tracks only,
+and the top places each mirrored copy 24 nm east of its multiple of 0.432 um,
+which puts every mirrored pin back on a track. The channels beside a mirrored
+slice are then 11.640 and 11.688 um.
 
 .. list-table::
    :header-rows: 1
