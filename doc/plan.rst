@@ -460,6 +460,15 @@ height then follows from the area (27,228 / 104.112 = 261.5 um, rounded up to
 262 um). A column of three 64x256 macros is 140.4 um tall, which leaves about
 122 um for the stager band and the southern third.
 
+The first synthesis corrected these sizes. The slice came to 39,480 cells and
+5,661 um2, plus 593 um2 for the scan twins, and clock tree, repair and hold
+buffers added 13 to 18% more. The floorplan stage now sizes the outline from
+the netlist with 15% growth, which gives 104.112 x 287.28 um (1,064 rows); the
+routed slice sits at 62.2% utilization. The top follows: its height is 6/5 of
+the strip band, the slice and the row-pin band, 404.46 um, so the outline is
+935.28 x 404.46 um (2.31 to 1) with a notch of 233.712 x 67.5 um at x = 350.784
+um, and the slices stand at y = 112.86 um.
+
 Top outline, slice row and notch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
