@@ -18,3 +18,4 @@ EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
 
 include tools/equiv.mk
+include tools/sim.mk
