@@ -83,7 +83,7 @@ module scan_shift_tb #(
                chain, filled_at[chain], walked_at[chain] < 0 ? -1 : walked_at[chain] - WALK_AT);
       if (filled_at[chain] != LENGTH || walked_at[chain] != WALK_AT + LENGTH) begin
         errors++;
-        $error("scan_shift: chain %0d is not %0d flops long", chain, LENGTH);
+        $error("scan_shift: chain %0d does not shift through exactly %0d flops", chain, LENGTH);
       end
     end
     if (errors == 0) $display("scan_shift: PASS");
@@ -104,7 +104,7 @@ module scan_shift_tb #(
     end
     if (filled_at[chain] < 0 && !$isunknown(observed)) filled_at[chain] = cycle;
     expected = sent[cycle - LENGTH][chain] ^ INVERT;
-    if ((observed ^ INVERT) === 1'b1 && cycle >= WALK_AT && walked_at[chain] < 0) walked_at[chain] = cycle;
+    if ((observed ^ INVERT) === 1'b1 && cycle > WALK_AT && walked_at[chain] < 0) walked_at[chain] = cycle;
     if (observed !== expected) begin
       errors++;
       if (errors <= 10) begin
