@@ -35,6 +35,7 @@ ci-checks: ci-flow
 	  --settings flow/top/*.tcl --chains 8
 	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
 	python3 scripts/vt_share.py $(TOP_DIR)/placed.def
+	$(MAKE) scan-slice-check four-state-check
 
 # Routed slice against its RTL
 # The proof runs after the layout checks, so that a proof left open
