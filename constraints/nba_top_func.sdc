@@ -90,6 +90,8 @@ set_false_path -to [get_pins u_slice_*/scan_in]
 # reset synchronizers
 set core_reset_stage [get_pins {u_clock_reset.u_core_sync.first_stage*/D}]
 set cfg_reset_stage [get_pins {u_clock_reset.u_cfg_sync.first_stage*/D}]
+# Give the reset pins a zero arrival on core_clk, so that the synchronizers' first stages count as constrained; the maximum delays below bound them, and the mean clock arrival is left out because those bounds ignore clock latency.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n cfg_rst_n}]
 # Bound core_rst_n to its first synchronizer stage by one core_clk period, since the pin is asynchronous.
 set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stage
 # Drop the hold check on the same path, because the pin has no clock to hold against.

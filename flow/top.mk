@@ -5,7 +5,7 @@ TOP_SDC ?= constraints/nba_top_func.sdc
 TOP_VIEWS := $(TOP_DIR)/slice
 
 .PHONY: slice-views-top synth-top floorplan-top grid-top scan-top place-top cts-top \
-	route-top final-top clean-top
+	route-top final-top clean-top test-gates-top
 
 # Top sources
 # The slice is hardened, so its RTL stays out and synthesis links its view.
@@ -25,12 +25,12 @@ TOP_SLICE_LIB := $(firstword $(wildcard build/nba_slice/nba_slice_slow.lib) $(TO
 slice-views-top: $(TOP_VIEWS)/nba_slice_slow.lib
 
 $(TOP_VIEWS)/views.sig: FORCE
-	$(call signature,$(SLICE_LATEST) flow/top/slice_views.tcl constraints/nba_slice_func.sdc $(TECH_DIR)/tech.tcl,$(PNR))
+	$(call signature,$(SLICE_LATEST) flow/top/slice_views.tcl flow/common.tcl constraints/nba_slice_func.sdc $(TECH_DIR)/tech.tcl,$(PNR))
 
 $(TOP_VIEWS)/nba_slice.lef $(TOP_VIEWS)/nba_slice_slow.lib $(TOP_VIEWS)/nba_slice_fast.lib &: $(TOP_VIEWS)/views.sig
 	for corner in ss ff; do \
-		TECH_DIR=$(TECH_DIR) VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner SLICE_DB=$(SLICE_LATEST) \
-			THREADS=$(THREADS) SLICE_SDC=constraints/nba_slice_func.sdc TIMING_VIEWS=1 \
+		DESIGN=nba_slice TECH_DIR=$(TECH_DIR) RESULT_DIR=$(TOP_VIEWS) VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$$corner \
+			SLICE_DB=$(SLICE_LATEST) THREADS=$(THREADS) SDC_FILE=constraints/nba_slice_func.sdc TIMING_VIEWS=1 \
 			$(PNR_RUN) -log $(TOP_VIEWS)/views_$$corner.log flow/top/slice_views.tcl; \
 	done
 
@@ -62,7 +62,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sig
 
 # Top layout stages
 # Each stage reads the database of the one before and writes its own.
-TOP_COMMON := flow/top/setup.tcl $(TECH_DIR)/tech.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_COMMON := flow/top/setup.tcl flow/common.tcl $(TECH_DIR)/tech.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 define top_stage
 $(TOP_DIR)/$(1).sig: $(TOP_DIR)/$(2) $(TOP_OWN_VIEWS) FORCE
@@ -79,6 +79,15 @@ $(eval $(call top_stage,place,scan.odb,flow/top/place.tcl flow/top/stitch.tcl $(
 $(eval $(call top_stage,cts,place.odb,flow/top/cts.tcl $(TOP_SDC)))
 $(eval $(call top_stage,route,cts.odb,flow/top/route.tcl $(TOP_SDC)))
 $(eval $(call top_stage,final,route.odb,flow/top/final.tcl $(TOP_SDC)))
+
+# Gate test
+# The place stage must stop on a constraint that names a port the top lacks.
+TOP_GATE_CASE := tests/cases/gates_top_missing_port.sdc
+test-gates-top: $(TOP_DIR)/scan.odb
+	! $(TOP_ENV) TECH_DIR=$(TECH_DIR) SDC_FILE=$(TOP_GATE_CASE) $(PNR_RUN) -log $(TOP_DIR)/test_gates.log \
+	  flow/top/place.tcl >/dev/null 2>&1 && \
+	  grep -q "gate: sdc_matches failed" $(TOP_DIR)/test_gates.log && \
+	  echo "test-gates-top: the place stage stopped at sdc_matches as expected"
 
 # Pictures
 # OpenROAD draws the DEF that a stage writes beside its database.

@@ -2,8 +2,9 @@
 
 set corners_used {ss ff}
 source flow/top/setup.tcl
+source flow/common.tcl
 read_db $build/place.odb
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $sdc_file
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
@@ -16,7 +17,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
 # Read constraints again behind the tree
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $sdc_file
+check_constraints
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
@@ -37,6 +39,7 @@ report_setup cts
 report_checks -path_delay max -group_path_count 5 -format end -corner ss > $build/cts_setup_ends.txt
 report_checks -path_delay min -group_path_count 5 -format end -corner ff > $build/cts_hold_ends.txt
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -corner ss > $build/cts_paths.txt
+gate_slack cts
 
 # Save
 write_db $build/cts.odb

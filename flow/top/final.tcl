@@ -2,16 +2,21 @@
 
 set corners_used {ss ff}
 source flow/top/setup.tcl
+source flow/common.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $sdc_file
+check_constraints
 source $platform_dir/setRC.tcl
 source $rc_file
 
 # Fill rows
 filler_placement $fill_cells
 global_connect
+check_supplies
 check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Save before extraction, which drops the router's patches
 write_db $build/final.odb
@@ -27,3 +32,4 @@ foreach corner {ss ff} {
 }
 report_setup final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_drv.txt
+gate_slack final

@@ -1,6 +1,7 @@
 # Top floorplan
 
 source flow/top/setup.tcl
+source flow/common.tcl
 
 # Read design
 read_lef $tech_lef
@@ -10,7 +11,7 @@ foreach lef $cell_lefs {
 read_lef $::env(SLICE_LEF)
 read_verilog $build/synth.v
 link_design nba_top
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $sdc_file
 set block [ord::get_db_block]
 
 suppress_message PPL 70

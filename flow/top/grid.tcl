@@ -1,6 +1,7 @@
 # Top power grid
 
 source flow/top/setup.tcl
+source flow/common.tcl
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
 
@@ -8,6 +9,7 @@ set block [ord::get_db_block]
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Size the bump grid
@@ -51,6 +53,8 @@ define_pdn_grid -name slices -macro -cells nba_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Write bump list
 source flow/top/bumps.tcl

@@ -1,8 +1,9 @@
 # Top placement
 
 source flow/top/setup.tcl
+source flow/common.tcl
 read_db $build/scan.odb
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $sdc_file
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
@@ -20,6 +21,8 @@ global_placement -timing_driven -density 0.4
 # Stitch scan chains by location
 source flow/top/stitch.tcl
 global_connect
+check_supplies
+check_constraints
 
 # Buffer ports and repair drive
 # Every switching port gets its own buffer, row ports included, whose
@@ -41,6 +44,7 @@ report_setup place
 report_checks -path_delay max -group_path_count 5 -format end > $build/place_ends.txt
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $build/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_drv.txt
+gate_slack place
 
 # Report where each unit's registers landed
 set units {u_ingress. u_collector.u_egress. u_collector.g_slice u_regs. u_clock_reset.}

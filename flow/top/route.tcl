@@ -2,9 +2,11 @@
 
 set corners_used {ss ff}
 source flow/top/setup.tcl
+source flow/common.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_checked_sdc $sdc_file
+check_constraints
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
@@ -26,6 +28,7 @@ global_route -congestion_report_file $build/route_congestion.rpt
 
 # Route in detail
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+gate_routing
 
 # Report on routed estimates
 estimate_parasitics -global_routing
@@ -34,6 +37,7 @@ foreach corner {ss ff} {
   report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
 }
 report_setup route
+gate_slack route
 
 # Save
 write_db $build/route.odb

@@ -1,6 +1,7 @@
 # Top scan flops
 
 source flow/top/setup.tcl
+source flow/common.tcl
 read_db $build/grid.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -59,6 +60,7 @@ puts "scan: $swapped flops swapped, [llength $kept] kept: $kept"
 
 # Connect supplies of the new cells
 global_connect
+check_supplies
 
 # Save
 write_db $build/scan.odb

@@ -23,12 +23,6 @@ if {[info exists corners_used] && "ff" in $corners_used} {
   read_liberty $::env(SLICE_LIB)
 }
 
-# Set scan paths aside while repairing setup
-# SI pins, the scan ports and the slices' scan pins carry no function while
-# scan_en is held low, and the shift mode times them at 10 ns. The
-# functional constraints still time them, and their budgets cannot be met
-# across the die, so the repair would stop short on them. Reports are made
-# after the exceptions are taken back.
 # Report setup
 proc report_setup {stage} {
   puts "$stage: setup"

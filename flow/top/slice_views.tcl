@@ -1,6 +1,6 @@
 # Slice views for the top
 
-source $::env(TECH_DIR)/tech.tcl
+source flow/common.tcl
 set_thread_count $::env(THREADS)
 set views $::env(VIEW_DIR)
 set corner $::env(VIEW_CORNER)
@@ -20,7 +20,7 @@ puts "slice views: $view view from $::env(SLICE_DB)"
 # Read constraints
 # The view is written without input drivers (TIMING_VIEWS), so that the
 # clock port's driver is not counted into every arc.
-read_sdc $::env(SLICE_SDC)
+read_checked_sdc $sdc_file
 source $rc_file
 
 # Estimate wires once cells are placed
