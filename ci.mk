@@ -19,7 +19,7 @@ ci-function:
 # so the two levels run one after the other. The slice is routed.
 ci-flow:
 	$(MAKE) final-slice views-slice
-	$(MAKE) test-gates
+	$(MAKE) test-gates test-gates-top
 	$(MAKE) place-top
 
 # Constraints and taps on the placed layouts
