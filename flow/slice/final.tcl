@@ -19,8 +19,15 @@ check_power_grid -net VSS
 save_stage final
 write_def $result_dir/final.def
 write_verilog $result_dir/final.v
-write_abstract_lef -bloat_occupied_layers $result_dir/$design.lef
 write_gds -tech $klayout_tech -cells $cell_gds -allow_empty {fakeram.*} $result_dir/final.gds
+
+# Write the abstract
+# Shapes within 2 um of the edge stay as drawn and the interior is closed.
+# Blocking every used layer over the whole outline also covered the pins
+# and their edge, which left the top's router thousands of faults there.
+# The shapes are not grown, because the default growth merges the south
+# pins' wires into one M5 block over every pin.
+write_abstract_lef -bloat_factor 0 -edge_detail 2 $result_dir/$design.lef
 
 # Extract and time
 # The timer takes the extracted wires by SPEF. Timing uses the committed

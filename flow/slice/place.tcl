@@ -28,7 +28,7 @@ scan_stitch scan_in scan_out [expr {20 * $row_height}]
 # held by case analysis, which buffer_ports passes over, so it gets one by
 # hand.
 buffer_ports -inputs -outputs
-insert_buffer -buffer_cell $buffer_cell -net test_mode
+insert_buffer -buffer_cell $buffer_cell -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 global_placement -incremental -timing_driven -density $density
 check_constraints
 

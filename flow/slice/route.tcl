@@ -17,8 +17,13 @@ time_with_tree 1
 report_slack global
 
 # Repair on global routes
-repair_design
-repair_timing -setup -setup_margin 0
+# Test mode is held by case analysis, so its tree is repaired by
+# -case_ports alone. Placement buffers it, but the estimates there are
+# short of the routed wires.
+repair_design -case_ports
+# Setup is repaired with 5 ps in hand, because the final extraction read
+# 2.6 ps worse than the routed estimate and missed by 1.6 ps.
+repair_timing -setup -setup_margin 5
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $hold_cells
