@@ -84,8 +84,6 @@ set_output_delay {*}$core -max $half [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 # Set the scan output false in func mode: it carries no functional data, only the last register of the chain.
 set_false_path -to [get_ports scan_out*]
-# Set the slices' scan inputs false in func mode: scan_en is held low there too, so no slice register samples them.
-set_false_path -to [get_pins u_slice_*/scan_in]
 
 # reset synchronizers
 set core_reset_stage [get_pins {u_clock_reset.u_core_sync.first_stage*/D}]
