@@ -42,3 +42,14 @@ ci-checks: ci-flow
 # within its budget does not hide their results.
 ci-equiv: ci-flow ci-early ci-checks
 	$(MAKE) equiv-slice
+
+# Whole sign-off of every level, outside CI
+# Each level is rebuilt to GDS and judged whole, the slice first, because
+# the top is judged with the slice's views and needs its run to pass.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-slice views-slice
+	$(SIGNOFF) run signoff/nba_slice.toml
+	$(MAKE) equiv-slice scan-slice-check four-state-check
+	$(MAKE) final-top
+	$(SIGNOFF) run signoff/nba_top.toml
