@@ -53,3 +53,10 @@ signoff:
 	$(MAKE) equiv-slice scan-slice-check four-state-check
 	$(MAKE) final-top
 	$(SIGNOFF) run signoff/nba_top.toml
+
+# Pictures for the documents
+# The committed pictures in doc/images are made here from the flow's own.
+.PHONY: pictures
+pictures:
+	convert $(SLICE_DIR)/final.png -resize 240x -colors 64 -strip PNG8:doc/images/nba_slice_final.png
+	convert $(TOP_DIR)/placed.png -resize 480x -colors 64 -strip PNG8:doc/images/nba_top_placed.png
