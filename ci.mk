@@ -31,7 +31,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py $(SLICE_DIR)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --settings $(TECH_DIR)/tech.tcl flow/slice/*.tcl --chains 1
-	python3 scripts/check_floorplan.py $(TOP_DIR)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(TOP_SLICE_LEF) \
+	python3 scripts/check_floorplan.py $(TOP_DIR)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_DIR)/nba_slice.lef \
 	  --settings flow/top/*.tcl --chains 8
 	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
 	python3 scripts/vt_share.py $(TOP_DIR)/placed.def

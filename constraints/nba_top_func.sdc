@@ -80,10 +80,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_output_delay {*}$core -max $half [get_ports scan_out*]
 
 # scan ports in functional use
-# Set the scan input false in func mode: scan_en is held low, so no register samples it. The top testbench drives scan_in at random in every functional run and checks every output against the model.
-set_false_path -from [get_ports scan_in*]
-# Set the scan output false in func mode: it carries no functional data, only the last register of the chain.
-set_false_path -to [get_ports scan_out*]
+# Set the scan input false for setup in func mode: scan_en is held low, so no register samples it. The top testbench drives scan_in at random in every functional run and checks every output against the model. Hold stays, so that the chain's first register keeps its hold repair for shift.
+set_false_path -setup -from [get_ports scan_in*]
+# Set the scan output false for setup in func mode: it carries no functional data, only the last register of the chain.
+set_false_path -setup -to [get_ports scan_out*]
 
 # reset synchronizers
 set core_reset_stage [get_pins {u_clock_reset.u_core_sync.first_stage*/D}]
