@@ -42,7 +42,8 @@ set row_outputs [get_ports {row_credit row_open}]
 set_input_delay {*}$core -min 0 $row_inputs
 set_input_delay {*}$core -max 340 $row_inputs
 set_output_delay {*}$core -min 0 $row_outputs
-set_output_delay {*}$core -max 375 $row_outputs
+# Leave the row outputs 169.6 ps inside the slice, so that they leave straight from a register. The slice's registers see the clock up to 130 ps after the top's mean arrival, and the top keeps 30 ps beyond the slice pin.
+set_output_delay {*}$core -max 500 $row_outputs
 
 # loads from the top
 set load_inputs [get_ports {ld_valid ld_data* ld_user*}]

@@ -618,15 +618,19 @@ sits directly below that slice.
      - 329.6 ps
    * - slice
      - ``row_`` outputs
-     - 375 ps (50% plus the top's drop)
-     - 294.6 ps
+     - 500 ps
+     - 169.6 ps
    * - slice
      - every other port
      - 40%, 275.8 ps
      - 393.8 ps
 
 The figures left inside subtract the external delay and the 20 ps setup
-uncertainty from the period. With 40% outside a slice port, the slice has about
+uncertainty from the period. The row outputs were first given 375 ps outside the
+slice (50% plus the top's drop). The top's tree, however, clocks a slice's
+registers up to 130 ps after its own mean arrival, so the row outputs missed at
+the top by up to 31 ps after the clock tree (run top-cts-2 in ``runs/``). They now leave the
+slice straight from a register with 169.6 ps inside it. With 40% outside a slice port, the slice has about
 390 ps to its first or from its last register, and the top has 275.8 ps between
 its port-stage register and the slice pin. A wire from the notch to slice 0 needs
 about 330 ps at SS, which is why the port stage sits below each slice.

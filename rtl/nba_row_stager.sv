@@ -6,7 +6,7 @@ module nba_row_stager
   input  logic                 clk,
   input  logic                 gated_clk,
   input  logic                 reset,
-  input  logic                 port_reset,
+  input  logic                 port_reset_next,
 
   // row-burst port
   input  logic                 row_valid,
@@ -47,6 +47,8 @@ module nba_row_stager
   logic                  open_q;
   logic                  credit_q;
   logic                  credit_next;
+  logic                  open_out_q;
+  logic                  credit_out_q;
   logic [13:0]           credit_limit;
   logic [13:0]           credits_granted;
   logic [SLOT_BITS-1:0]  slots_used;
@@ -244,12 +246,19 @@ module nba_row_stager
     end
   end
 
+  // register the handshake outputs
+  // These copies of open and credit also clear in the first reset cycle,
+  // because they take the reset one cycle ahead. A gate behind the
+  // registers would leave the slice's longest path to the row pins.
+  always_ff @(posedge clk) begin
+    open_out_q <= (open_q || (quiet_count == QUIET_BITS'(ROW_OPEN_QUIET - 1))) && !reset && !port_reset_next;
+    credit_out_q <= credit_next && !reset && !port_reset_next;
+  end
+
   // drive outputs
-  // The registered reset masks credit and open in the first reset cycle,
-  // before the registers behind them clear.
   assign write_enable = write_q;
-  assign row_credit = credit_q && !port_reset;
-  assign row_open = open_q && !port_reset;
+  assign row_credit = credit_out_q;
+  assign row_open = open_out_q;
   assign row_error = error_q;
   assign busy = (credits_granted != credit_limit) || (slots_used != '0) || write_q || complete_q;
 

@@ -154,7 +154,7 @@ module nba_slice
     .clk           (core_clk),
     .gated_clk     (stager_clk),
     .reset         (slice_reset),
-    .port_reset    (port_reset),
+    .port_reset_next (!core_rst_n),
     .row_valid     (row_valid),
     .row_last      (row_last),
     .row_data      (row_data),

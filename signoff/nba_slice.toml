@@ -25,12 +25,12 @@ sdc = ["constraints/nba_slice_shift.sdc"]
 [[timing.port]]
 name = "row_credit"
 modes = ["func"]
-output_ns = [0.0, 0.375]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "row_open"
 modes = ["func"]
-output_ns = [0.0, 0.375]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "row_*"
