@@ -267,8 +267,11 @@ module nba_collector
   end
 
   // register the egress
+  // The egress port's ready reaches only registers, because a clock gate sits
+  // early in the tree and leaves no room for the pin's budget.
   nba_skid #(
-    .WIDTH (CHUNK_BITS + 4)
+    .WIDTH      (CHUNK_BITS + 4),
+    .LATE_READY (1'b1)
   ) u_egress (
     .clk       (clk),
     .rst       (rst),
