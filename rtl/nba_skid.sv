@@ -91,9 +91,12 @@ module nba_skid #(
       logic [WIDTH-1:0]    stored_data;
       logic [BRANCHES-1:0] stored_need;
 
+      // Load the free entry whether or not a beat arrives, so that in_valid,
+      // which comes from far away, reaches no clock gate enable. The entry
+      // stays invalid until a beat is taken.
       nba_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      ((in_fire && write_pointer == 1'(e)) || reset),
+        .enable      ((in_ready && write_pointer == 1'(e)) || reset),
         .test_enable (test_mode),
         .gated_clk   (entry_clk)
       );
