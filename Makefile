@@ -121,6 +121,19 @@ $(SLICE_DIR)/final.png: $(SLICE_DIR)/final.odb flow/picture.tcl
 	TECH_DIR=$(TECH_DIR) PICTURE_DEF=$(SLICE_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
+# Wire RC fit
+# The flow's per-layer table is compared with extraction of the routed slice.
+.PHONY: rc-fit-slice test-rc-fit
+rc-fit-slice: $(SLICE_DIR)/final.odb scripts/rc_fit.py
+	python3 scripts/rc_fit.py $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef --rc $(TECH_DIR)/rc.tcl \
+	  --log $(SLICE_DIR)/route.log --report $(SLICE_DIR)/rc_fit.rst --table $(SLICE_DIR)/rc_fit.tcl
+	cat $(SLICE_DIR)/rc_fit.rst
+
+# The fit must stop on a SPEF whose nets are not the DEF's.
+test-rc-fit: $(SLICE_DIR)/final.odb scripts/rc_fit.py
+	! python3 scripts/rc_fit.py $(SLICE_DIR)/final.def tests/cases/rc_fit_bad.spef --rc $(TECH_DIR)/rc.tcl \
+	  --log $(SLICE_DIR)/route.log >/dev/null 2>&1 && echo "test-rc-fit: the fit stopped on a foreign SPEF as expected"
+
 clean-slice:
 	rm -rf $(SLICE_DIR)
 include ci.mk
