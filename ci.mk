@@ -11,8 +11,8 @@ ci: ci-function ci-flow ci-early ci-checks ci-equiv
 
 # RTL, testbenches and mutants at both levels
 ci-function:
-	$(SIGNOFF) run signoff/nba_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
-	$(SIGNOFF) run signoff/nba_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/nba_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/nba_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # Full-size flow as far as it goes
 # The top reads the slice's views, which exist only once the slice has run,

@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - slice-signoff-4
+     - slice
+     - sign-off, whole run, SIGNOFF PASS
+     - +6.5 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - 6,982
+     - slice-signoff-3.rst
    * - top-second-place
      - top
      - clock tree
