@@ -897,6 +897,41 @@ module nba_slice_tb;
       if (expected_results.size() != 1) fail("the readout beat left while res_ready was low");
       stall_left = 0;
       finish();
+
+      // Each value readout above took one entry of the 16-entry result
+      // FIFO and gave it back when its beat left. A projection held by
+      // res_ready must still stop at 16 results; a 17th would be lost.
+      note("projection of 12 rows held by res_ready after the value readouts");
+      held_projection(12);
+      note("value readout, then projection of 9 rows held by res_ready");
+      op = make_operation(MODE_SCORE_TIMES_VALUE, 0);
+      op.init = 1;
+      op.readout = 1;
+      op.vr_address = 90;
+      load_random(3'd4, 0, 32);
+      wait_loads();
+      run(op);
+      held_projection(9);
+    endtask
+
+    // A projection whose results wait for res_ready: the slice fills its
+    // result FIFO, stops the engines and then the credits. Every result
+    // must arrive intact when res_ready rises.
+    static task held_projection(int rows);
+      operation_t op;
+      int seen_before = results_seen;
+      op = make_operation(MODE_PROJECTION, rows);
+      prepare(op);
+      stall_left = int'(WATCHDOG_CYCLES);
+      start(op);
+      while (!bank.idle()) @(tick);
+      cycles(150);
+      if (results_seen != seen_before) fail("a res beat left while res_ready was low");
+      if (sampled_sts_busy !== 1'b1) fail($sformatf("sts_busy %b with results held", sampled_sts_busy));
+      stall_left = 0;
+      finish();
+      if (results_seen != seen_before + 2 * rows)
+        fail($sformatf("%0d res beats after the held projection, expected %0d", results_seen - seen_before, 2 * rows));
     endtask
 
     // The projection results fill the FIFO while res_ready is low, so the
