@@ -63,5 +63,13 @@ draw, 19 of 20 in the control draw): the value-mode result reservation
 (``nba_sequencer.sv`` line 573), a token SRAM's enable held high, the engine
 clock gate without its reset term (``nba_slice.sv`` line 273), the token
 enable held by ``load_write``, and the systolic array's ``first_pipe``
-select. Each needs a better test, and stands as a known weakness of the slice
-bench until it has one.
+select.
+
+The stall run now holds two projections behind ``res_ready`` after value
+readouts, which catches the first of them (27 of 30 caught, ``signoff run
+--only mutants``). The other four change nothing that the slice's ports or
+the specification show: the two SRAM enables add only reads whose data no
+valid beat uses, the engine keeps no reset state and flushes its stages
+before each use, and the systolic array's old word reloads the same value,
+because the value memory's output changes only on a read. They stand as
+known weaknesses of the slice bench.
