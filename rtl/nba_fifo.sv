@@ -50,15 +50,19 @@ module nba_fifo #(
   assign full = (count == (POINTER_BITS + 1)'(DEPTH));
 
   // arm the checks at the first reset
-  // The flag stays unknown in four-state simulation until a reset is seen,
-  // which keeps the checks below off at power-up.
+  // The checks stay off until a reset has loaded the code. A two-state
+  // simulation starts every register at random, and a one-bit flag then
+  // armed the checks before the slice's reset had arrived through the top.
+  logic [31:0] armed;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      checking <= 1'b1;
+      armed <= 32'hA5C3_5A3C;
     end
   end
+
+  assign checking = (armed === 32'hA5C3_5A3C);
 
   // never overrun or underrun
   assert property (@(posedge clk) !(checking === 1'b1) || reset || !(push && full));

@@ -42,6 +42,7 @@ module nba_ring_stop
   logic inject;
   logic forward_valid;
   logic hop_clk;
+  logic [31:0] armed;
   logic checking;
 
   // decode the offer
@@ -107,13 +108,15 @@ module nba_ring_stop
   end
 
   // arm the checks at the first reset
-  // The flag stays unknown in four-state simulation until a reset is seen, which keeps the
-  // checks below off at power-up.
+  // The checks stay off until a reset has loaded the code. A two-state simulation starts
+  // every register at random, and a one-bit flag could arm the checks before any reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      checking <= 1'b1;
+      armed <= 32'hA5C3_5A3C;
     end
   end
+
+  assign checking = (armed === 32'hA5C3_5A3C);
 
   // check injection
   assert property (@(posedge clk) !(checking === 1'b1) || rst || !tx_ready || slot_free);

@@ -173,15 +173,19 @@ module nba_slice_ring_tx
   assign ring_tx_tag = {pass_q, entry_last[0], entry_head[0]};
 
   // arm the checks at the first reset
-  // The flag stays unknown in four-state simulation until a reset is seen,
-  // which keeps the checks below off at power-up.
+  // The checks stay off until a reset has loaded the code. A two-state
+  // simulation starts every register at random, and a one-bit flag then
+  // armed the checks before the slice's reset had arrived through the top.
+  logic [31:0] armed;
   logic checking;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      checking <= 1'b1;
+      armed <= 32'hA5C3_5A3C;
     end
   end
+
+  assign checking = (armed === 32'hA5C3_5A3C);
 
   // chunks only while not passing
   assert property (@(posedge clk) !(checking === 1'b1) || reset || !(entry_valid[0] && pass_q));
