@@ -129,6 +129,14 @@ rc-fit-slice: $(SLICE_DIR)/final.odb scripts/rc_fit.py
 	  --log $(SLICE_DIR)/route.log --report $(SLICE_DIR)/rc_fit.rst --table $(SLICE_DIR)/rc_fit.tcl
 	cat $(SLICE_DIR)/rc_fit.rst
 
+# The top's table is the platform's, whose M1 to M6 the set-up keeps.
+.PHONY: rc-fit-top
+rc-fit-top: build/nba_top/final.odb scripts/rc_fit.py
+	python3 scripts/rc_fit.py build/nba_top/final.def build/nba_top/final.spef \
+	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --log build/nba_top/final.log \
+	  --report build/nba_top/rc_fit.rst --table build/nba_top/rc_fit.tcl
+	cat build/nba_top/rc_fit.rst
+
 # The fit must stop on a SPEF whose nets are not the DEF's.
 test-rc-fit: $(SLICE_DIR)/final.odb scripts/rc_fit.py
 	! python3 scripts/rc_fit.py $(SLICE_DIR)/final.def tests/cases/rc_fit_bad.spef --rc $(TECH_DIR)/rc.tcl \

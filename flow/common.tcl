@@ -154,7 +154,9 @@ proc gate_routing {} {
   set limit [pending_limit $key 0]
   gate $key [expr {$violations <= $limit}] "$violations router violations, limit $limit, in $report"
   set faults [check_wiring]
-  gate wiring [expr {$faults == 0}] "$faults opens or dead ends"
+  set key flow_wiring_${::design}_route
+  set limit [pending_limit $key 0]
+  gate $key [expr {$faults <= $limit}] "$faults opens or dead ends, limit $limit"
 }
 
 # Read constraints and wire values

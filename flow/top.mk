@@ -126,3 +126,17 @@ final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# Flat timing
+# Both netlists are timed as one, with each slice copy's own parasitics,
+# in a session for each mode and corner.
+.PHONY: flat-timing
+flat-timing: $(TOP_DIR)/final.odb $(SLICE_DIR)/final.odb flow/flat.tcl
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    DESIGN=nba_top TECH_DIR=$(TECH_DIR) RESULT_DIR=$(TOP_DIR) SDC_FILE=constraints/nba_top_$$mode.sdc \
+	      TOP_RESULT_DIR=$(TOP_DIR) SLICE_RESULT_DIR=$(SLICE_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      THREADS=$(THREADS) $(PNR_RUN) -log $(TOP_DIR)/flat_$${mode}_$$corner.log flow/flat.tcl > /dev/null; \
+	  done; \
+	done
+	grep -h "^flat:" $(foreach mode,func shift,$(foreach corner,ss ff,$(TOP_DIR)/flat_$(mode)_$(corner).log))

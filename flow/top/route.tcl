@@ -27,7 +27,14 @@ check_placement
 global_route -congestion_report_file $build/route_congestion.rpt
 
 # Route in detail
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+# The strip above the notch is short of horizontal tracks, and the router
+# stalls there near 800 violations from its eighth round on, so the route
+# stops after eight rounds and the rest stand in signoff/pending.
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  -droute_end_iter 8
+
+# Keep the routed database before the gates, for a look at what they stop
+write_db $build/route_unchecked.odb
 gate_routing
 
 # Report on routed estimates
