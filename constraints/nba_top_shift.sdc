@@ -77,6 +77,8 @@ set_output_delay {*}$scan -max $half [get_ports scan_out*]
 # reset synchronizers
 set core_reset_stage [get_pins {u_clock_reset.u_core_sync.first_stage*/D}]
 set cfg_reset_stage [get_pins {u_clock_reset.u_cfg_sync.first_stage*/D}]
+# Give the reset pins a zero arrival on scan_clk, as in functional mode, so that the synchronizers' first stages count as constrained; the maximum delays below bound them.
+set_input_delay -clock scan_clk 0 [get_ports {core_rst_n cfg_rst_n}]
 # Bound core_rst_n to its first synchronizer stage as in functional mode, since the pin stays asynchronous.
 set_max_delay 689.6 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_stage
 # Drop the hold check on the same path, because the pin has no clock to hold against.
