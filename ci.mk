@@ -60,3 +60,4 @@ signoff:
 pictures:
 	convert $(SLICE_DIR)/final.png -resize 240x -colors 64 -strip PNG8:doc/images/nba_slice_final.png
 	convert $(TOP_DIR)/placed.png -resize 480x -colors 64 -strip PNG8:doc/images/nba_top_placed.png
+	convert $(TOP_DIR)/final.png -resize 640x -colors 64 -strip PNG8:doc/images/nba_top_final.png

@@ -635,6 +635,42 @@ slice straight from a register with 169.6 ps inside it. With 40% outside a slice
 its port-stage register and the slice pin. A wire from the notch to slice 0 needs
 about 330 ps at SS, which is why the port stage sits below each slice.
 
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage repairs to a margin that covers the error of its own estimate, as
+measured on this block (runs slice-signoff-3 and top-route-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Basis
+   * - synthesis
+     - 5% late derate on every cell
+     - the placed slice came within 5% of the period, as required
+   * - placement, clock tree
+     - setup 0 ps, hold 6 ps in the slice and 5 ps at the top
+     - repair after the tree sees the real clock arrivals
+   * - global route, slice
+     - setup 5 ps
+     - extracted WNS came out 3.0 ps below the repaired global-route WNS, and
+       the wire table reads 6.7% low against extraction
+   * - global route, top
+     - none
+     - the global-route estimate was 72.6 ps pessimistic, because of its
+       detours round the strip above the notch, though the table reads 17%
+       low against extraction
+   * - hold inside a slice
+     - 6 ps in the slice
+     - flat timing at FF gives the same +10.0 ps inside the slices as the
+       slice alone, so the margin is not used up
+
+The wire table's error per layer comes from ``make rc-fit-slice`` and
+``make rc-fit-top``. The fitted values are not yet used by the flow, because
+the top's error is dominated by the coupling in its congested strip.
+
 Critical paths
 ~~~~~~~~~~~~~~
 
