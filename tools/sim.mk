@@ -11,13 +11,14 @@ GATE_SIM = $(SIM_RUN) -nospecify --timescale 1ps/1ps --seed $(SIM_SEED) $(addpre
 
 # Scan shift through a routed netlist
 # Any netlist can be given, with its chain count and length. The slice's
-# chain is one of 8,132 flops, and the period is the shift constraint's.
+# one chain must pass every scan flop of its netlist, and the period is the
+# shift constraint's.
 # Each scan flop drives the next from its inverted output, so a chain
 # inverts once a flop unless SCAN_INVERT says otherwise.
 SCAN_NETLIST ?= $(SLICE_DIR)/final.v
 SCAN_TOP ?= nba_slice
 SCAN_CHAINS ?= 1
-SCAN_LENGTH ?= 8132
+SCAN_LENGTH ?= $(shell grep -c '^ *SDFH' $(SCAN_NETLIST) 2>/dev/null)
 SCAN_INVERT ?= $(shell expr $(SCAN_LENGTH) % 2)
 SCAN_PERIOD ?= 10000
 SCAN_BROKEN_FLOP ?= 4000
