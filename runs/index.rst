@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-route-2
+     - top
+     - final, GDS, flat timing
+     - -79.8 extracted (+22.9 placed, -0.03 after tree)
+     - -4,237 extracted
+     - +6.5
+     - 18,142 edges over the adjusted capacity
+     - 1,037 and 37 opens
+     - 7,003
+     - top-route-2.rst
    * - slice-signoff-4
      - slice
      - sign-off, whole run, SIGNOFF PASS

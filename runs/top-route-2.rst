@@ -80,3 +80,28 @@ storage in place did not reduce the overflow. The strip needs fewer wires
 across it, which is an RTL and floorplan change (for example splitting the
 group storage between the two sides of the notch, so that only whole groups
 cross it). That is the next step for the top.
+
+Flat timing
+-----------
+
+``make flat-timing`` timed both routed netlists as one, with the top's SPEF
+and each slice copy's SPEF read by path, in a session for each mode and
+corner. 89 drivers stayed without parasitics (the top's port buffers at the
+slices' pins).
+
+::
+
+   flat: func ss setup WNS -79.9 ps at u_slice_5/u_sequencer.u_load.beat[146]$_DFFE_PP_/D
+   flat: func ff hold WNS 6.5 ps at u_collector.g_slice[1].g_entry[1].g_slot[3].stored[3]$_DFF_P_/SI
+   flat: func ff hold inside the slices WNS 10.0 ps at u_slice_0/u_sequencer.u_result.res_data[3]$_DFFE_PP_/SI
+   flat: shift ss setup WNS 420.9 ps at u_clock_reset.u_cfg_sync.first_stage$_DFF_P_/D
+   flat: shift ff hold WNS 6.5 ps at u_collector.g_slice[1].g_entry[1].g_slot[3].stored[3]$_DFF_P_/SI
+
+The functional setup miss is the top's own (-79.8 ps on its slice views). Hold
+inside the slices is the same +10.0 ps as in the slice alone, so the slice's
+6 ps hold margin is kept. In functional mode flat timing also times the top's
+last scan segment into each slice's first chain register, which the slice's
+abstract view leaves out: -298.4 ps at SS into slice 0. With ``scan_en`` low
+no register takes that input, and in shift mode the same path has 3.6 ns to
+spare. Shift mode first stopped on the reset pins, which had no arrival in the
+shift constraints; they now have one.
