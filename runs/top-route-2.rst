@@ -86,8 +86,7 @@ Flat timing
 
 ``make flat-timing`` timed both routed netlists as one, with the top's SPEF
 and each slice copy's SPEF read by path, in a session for each mode and
-corner. 89 drivers stayed without parasitics (the top's port buffers at the
-slices' pins).
+corner. 89 drivers stayed without parasitics; which ones was not looked at.
 
 ::
 
