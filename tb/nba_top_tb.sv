@@ -204,6 +204,7 @@ module nba_top_tb;
   int cfg_reset_count = 0;
   longint slice_reset_last = 0;
   bit slice_reset_seen = 0;
+  bit cfg_reset_seen = 0;
   longint both_reset_last = 0;
   bit armed = 0;
   bit cfg_phase_previous = 1'b0;
@@ -345,6 +346,7 @@ module nba_top_tb;
       slice_reset_last = cycle;
       slice_reset_seen = 1;
     end
+    if (cfg_in_reset) cfg_reset_seen = 1;
 
     if (cycle > WATCHDOG_CYCLES) begin
       fail("watchdog expired");
@@ -377,13 +379,15 @@ module nba_top_tb;
           fail($sformatf("row_credit from slice %0d outside a projection or score operation with it", s));
 
     // register block in reset
+    // The response registers power up at random, so the handshakes are judged
+    // only after a cfg reset has reached the block.
     if (cfg_in_reset) begin
       if ({sampled_axil_awready, sampled_axil_wready, sampled_axil_arready, sampled_axil_bvalid, sampled_axil_rvalid,
            sampled_axil_irq} !== '0)
         fail($sformatf("awready %b wready %b arready %b bvalid %b rvalid %b axil_irq %b in a cfg reset",
                        sampled_axil_awready, sampled_axil_wready, sampled_axil_arready, sampled_axil_bvalid,
                        sampled_axil_rvalid, sampled_axil_irq));
-    end else if (cfg_edge) begin
+    end else if (cfg_edge && cfg_reset_seen) begin
       if (sampled_axil_bvalid === 1'b1 && !axi_write_waiting) fail("axil_bvalid without a write that took place");
       if (sampled_axil_rvalid === 1'b1 && !axi_read_waiting) fail("axil_rvalid without a read that took place");
     end
