@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-signoff-1
+     - top
+     - sign-off, all groups but routing and drc
+     - -79.8 extracted (flow)
+     -
+     - +6.5 extracted (flow)
+     -
+     - 1,037 (flow)
+     - 7,003
+     - top-signoff-1.rst
    * - top-route-2
      - top
      - final, GDS, flat timing
