@@ -37,8 +37,16 @@ were then run with ``--only`` (routing and drc left out):
 
 ::
 
-   PASS  gatesim      18 of 18 items passed
+   PASS  gatesim      18 of 18 items passed, 230 s
+   ERROR power        0 of 1 items passed
+           error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/TT.spef line 3936619, syntax error
+   ERROR ir           0 of 1 items passed
+           error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/TT.spef line 3936619, syntax error
 
-Checks not run on the top in this session: routing and drc (the route is known
-to be dirty), and record (no figures recorded for the top). The top is not
-signed off.
+The gate-level runs now pass on both netlists. The sign-off's own extraction
+of the shorted route wrote a SPEF that its timer could not read, so power and
+IR drop ended in errors, and the run was then killed by the machine's memory
+limit (49 GB) while it went on with the parasitics. Parasitics, slack,
+electrical, corners, clocks, sdc, constrained, exceptions, lvs, levels and
+goals were therefore not judged on the top, nor were routing, drc and record.
+All of these wait for a clean route. The top is not signed off.
