@@ -50,3 +50,8 @@ limit (49 GB) while it went on with the parasitics. Parasitics, slack,
 electrical, corners, clocks, sdc, constrained, exceptions, lvs, levels and
 goals were therefore not judged on the top, nor were routing, drc and record.
 All of these wait for a clean route. The top is not signed off.
+
+The mutants check passed at the top (``signoff run --only mutants``), with two
+survivors that still need a better test: the slice's systolic clock gate
+enable held high, and the row stager's write flag set instead of cleared by
+reset (``nba_row_stager.sv`` line 196).
