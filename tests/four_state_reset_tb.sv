@@ -8,7 +8,8 @@ module four_state_reset_tb
   parameter int PERIOD = 690,
   parameter int RESET_CYCLES = 16,
   parameter int CHECK_FROM = 8,
-  parameter int AFTER_CYCLES = 64
+  parameter int AFTER_CYCLES = 64,
+  parameter bit CHECK_SCAN_OUT = 1'b1
 );
 
   logic core_clk = 1'b0;
@@ -62,6 +63,11 @@ module four_state_reset_tb
   nba_top dut (.*);
 
   // Control outputs under check
+  // The data outputs (egress_data, axil_rdata, axil_bresp, axil_rresp) are
+  // left out, because each is read only while its valid is high and
+  // axil_rdata comes from registers without reset. In a routed netlist
+  // scan_out shows the last flop of each slice's chain, a data register
+  // that only shift mode reads, so netlist runs set CHECK_SCAN_OUT to 0.
   localparam int OUTPUTS = 13;
   localparam string NAMES [OUTPUTS] = '{
     "ingress_ready", "egress_valid", "egress_user", "row_credit", "row_open",
@@ -90,6 +96,7 @@ module four_state_reset_tb
     foreach (known_at[index]) known_at[index] = -1;
     $display("four_state: both resets low for %0d cycles, checks from cycle %0d to %0d",
              RESET_CYCLES, CHECK_FROM, RESET_CYCLES + AFTER_CYCLES);
+    if (!CHECK_SCAN_OUT) $display("four_state: scan_out is not checked");
     for (int cycle = 1; cycle <= RESET_CYCLES + AFTER_CYCLES; cycle++) begin
       @(negedge core_clk);
       if (cycle == RESET_CYCLES) begin
@@ -99,6 +106,7 @@ module four_state_reset_tb
       end
       unknown = unknown_outputs();
       for (int index = 0; index < OUTPUTS; index++) begin
+        if (NAMES[index] == "scan_out" && !CHECK_SCAN_OUT) continue;
         if (!unknown[index] && known_at[index] < 0) begin
           known_at[index] = cycle;
           $display("four_state: cycle %0d, %s known", cycle, NAMES[index]);

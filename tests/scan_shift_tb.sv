@@ -31,12 +31,30 @@ module scan_shift_tb #(
 
   always #(PERIOD / 2) core_clk = ~core_clk;
 
+  // Chain lengths and parities
+  // A netlist with chains of different lengths gives them in SCAN_LENGTHS
+  // and SCAN_INVERTS. Otherwise every chain takes LENGTH and INVERT.
+`ifdef SCAN_LENGTHS
+  localparam int LENGTHS [CHAINS] = '{`SCAN_LENGTHS};
+  localparam bit INVERTS [CHAINS] = '{`SCAN_INVERTS};
+`else
+  localparam int LENGTHS [CHAINS] = '{default: LENGTH};
+  localparam bit INVERTS [CHAINS] = '{default: INVERT};
+`endif
+
+  function automatic int longest();
+    int result = 0;
+    foreach (LENGTHS[chain]) if (LENGTHS[chain] > result) result = LENGTHS[chain];
+    return result;
+  endfunction
+
   // Stimulus, one bit a chain a cycle
   // A run of zeros fills the chains first, then a single one walks through
   // them, and a random sequence follows.
-  localparam int WALK_AT = LENGTH;
-  localparam int RANDOM_AT = WALK_AT + LENGTH + 1;
-  localparam int CYCLES = RANDOM_AT + RANDOM_BITS + LENGTH;
+  localparam int LONGEST = longest();
+  localparam int WALK_AT = LONGEST;
+  localparam int RANDOM_AT = WALK_AT + LONGEST + 1;
+  localparam int CYCLES = RANDOM_AT + RANDOM_BITS + LONGEST;
 
   logic [CHAINS-1:0] sent [CYCLES];
   int errors = 0;
@@ -50,8 +68,10 @@ module scan_shift_tb #(
   endfunction
 
   initial begin
-    $display("scan_shift: %0d chain(s) of %0d flops, parity %0d, %0d cycles at %0d ps",
-             CHAINS, LENGTH, INVERT, CYCLES, PERIOD);
+    $display("scan_shift: %0d chain(s), %0d cycles at %0d ps", CHAINS, CYCLES, PERIOD);
+    foreach (LENGTHS[chain]) begin
+      $display("scan_shift: chain %0d of %0d flops, parity %0d", chain, LENGTHS[chain], INVERTS[chain]);
+    end
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       if (cycle == WALK_AT) sent[cycle] = '1;
       else if (cycle >= RANDOM_AT && cycle < RANDOM_AT + RANDOM_BITS) sent[cycle] = CHAINS'($urandom());
@@ -81,9 +101,9 @@ module scan_shift_tb #(
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("scan_shift: chain %0d filled after %0d cycles, walking one out after %0d",
                chain, filled_at[chain], walked_at[chain] < 0 ? -1 : walked_at[chain] - WALK_AT);
-      if (filled_at[chain] != LENGTH || walked_at[chain] != WALK_AT + LENGTH) begin
+      if (filled_at[chain] != LENGTHS[chain] || walked_at[chain] != WALK_AT + LENGTHS[chain]) begin
         errors++;
-        $error("scan_shift: chain %0d does not shift through exactly %0d flops", chain, LENGTH);
+        $error("scan_shift: chain %0d does not shift through exactly %0d flops", chain, LENGTHS[chain]);
       end
     end
     if (errors == 0) $display("scan_shift: PASS");
@@ -98,13 +118,13 @@ module scan_shift_tb #(
     logic observed;
     logic expected;
     observed = scan_out[chain];
-    if (cycle < LENGTH) begin
+    if (cycle < LENGTHS[chain]) begin
       if (!$isunknown(observed) && filled_at[chain] < 0) filled_at[chain] = cycle;
       return;
     end
     if (filled_at[chain] < 0 && !$isunknown(observed)) filled_at[chain] = cycle;
-    expected = sent[cycle - LENGTH][chain] ^ INVERT;
-    if ((observed ^ INVERT) === 1'b1 && cycle > WALK_AT && walked_at[chain] < 0) walked_at[chain] = cycle;
+    expected = sent[cycle - LENGTHS[chain]][chain] ^ INVERTS[chain];
+    if ((observed ^ INVERTS[chain]) === 1'b1 && cycle > WALK_AT && walked_at[chain] < 0) walked_at[chain] = cycle;
     if (observed !== expected) begin
       errors++;
       if (errors <= 10) begin
