@@ -61,3 +61,61 @@ test-four-state-check: $(TOP_ALL_RTL) $(RESET_BENCH)
 	grep -q "four_state: FAIL" $(SIM_DIR)/four_state_early.log
 	@grep -m 3 "is unknown" $(SIM_DIR)/four_state_early.log
 	@echo "test-four-state-check: the early check failed as expected"
+
+# Routed top with its slices
+# Both netlists are copied for the simulator, and the top's eight slices
+# share the one slice module.
+TOP_SIM_NETLIST ?= build/nba_top/final.v
+SLICE_SIM_NETLIST ?= $(SLICE_DIR)/final.v
+TOP_SHIFT_SDC := constraints/nba_top_shift.sdc
+TOP_SIM_FILES = $(MACRO_MODELS) $(SIM_DIR)/top_netlist.v $(SIM_DIR)/slice_netlist.v
+
+.PHONY: scan-top-check test-scan-top-check four-state-netlist-check test-four-state-netlist-check
+
+define copy_top_netlists
+	@mkdir -p $(SIM_DIR)
+	python3 scripts/sim_netlist.py $(TOP_SIM_NETLIST) $(SIM_DIR)/top_netlist.v
+	python3 scripts/sim_netlist.py $(SLICE_SIM_NETLIST) $(SIM_DIR)/slice_netlist.v
+endef
+
+# Scan shift through the top's chains
+# Each chain's length and parity are traced through both netlists, and the
+# period is read from the top's shift constraints.
+SCAN_TOP_BROKEN_FLOP ?= 5000
+SCAN_TOP_TRACE = python3 scripts/scan_chains.py --top nba_top --sdc $(TOP_SHIFT_SDC)
+SCAN_TOP_RUN = $(GATE_SIM) --top scan_shift_tb -f $(SIM_DIR)/scan_chains.f
+
+scan-top-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(SCAN_BENCH) scripts/sim_netlist.py scripts/scan_chains.py
+	$(copy_top_netlists)
+	$(SCAN_TOP_TRACE) $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --options $(SIM_DIR)/scan_chains.f
+	$(SCAN_TOP_RUN) $(TOP_SIM_FILES) $(SCAN_BENCH) 2>&1 | tee $(SIM_DIR)/scan_top.log
+
+# Broken top chain
+# One scan input of the top is tied low. The trace must find no path on
+# that chain, and the bench, given the intact lengths, must fail.
+test-scan-top-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(SCAN_BENCH) scripts/sim_netlist.py scripts/scan_chains.py
+	$(copy_top_netlists)
+	$(SCAN_TOP_TRACE) $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --options $(SIM_DIR)/scan_chains.f
+	python3 scripts/sim_netlist.py $(TOP_SIM_NETLIST) $(SIM_DIR)/top_netlist.v --tie-scan-input $(SCAN_TOP_BROKEN_FLOP)
+	! $(SCAN_TOP_TRACE) $(SIM_DIR)/top_netlist.v $(SLICE_SIM_NETLIST) --options $(SIM_DIR)/scan_broken.f \
+	  > $(SIM_DIR)/scan_top_trace_broken.log 2>&1
+	grep "scan_chains: FAIL: .*no scan path" $(SIM_DIR)/scan_top_trace_broken.log
+	! $(SCAN_TOP_RUN) $(TOP_SIM_FILES) $(SCAN_BENCH) > $(SIM_DIR)/scan_top_broken.log 2>&1
+	grep -q "scan_shift: FAIL" $(SIM_DIR)/scan_top_broken.log
+	@grep "does not shift" $(SIM_DIR)/scan_top_broken.log
+	@echo "test-scan-top-check: the broken chain failed as expected"
+
+# Four-state reset of the routed top
+RESET_NETLIST_RUN = $(GATE_SIM) --top four_state_reset_tb -G CHECK_SCAN_OUT=0 rtl/nba_pkg.sv $(TOP_SIM_FILES)
+
+four-state-netlist-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(RESET_BENCH) scripts/sim_netlist.py
+	$(copy_top_netlists)
+	$(RESET_NETLIST_RUN) $(RESET_BENCH) 2>&1 | tee $(SIM_DIR)/four_state_netlist.log
+
+# Netlist checks before the reset acts
+test-four-state-netlist-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(RESET_BENCH) scripts/sim_netlist.py
+	$(copy_top_netlists)
+	! $(RESET_NETLIST_RUN) -G CHECK_FROM=1 $(RESET_BENCH) > $(SIM_DIR)/four_state_netlist_early.log 2>&1
+	grep -q "four_state: FAIL" $(SIM_DIR)/four_state_netlist_early.log
+	@grep -m 3 "is unknown" $(SIM_DIR)/four_state_netlist_early.log
+	@echo "test-four-state-netlist-check: the early check failed as expected"
