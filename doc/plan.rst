@@ -233,12 +233,14 @@ under slices 3 and 4.
 
 The top's logic lives in the strip below the slices. The ingress sits at the
 notch's west wall, the collector and egress at its east wall, and the register
-block and clock unit at its ceiling. Each ring stop, port stage, distribution
-stage and collector stage is placed directly below its slice, because a wire from
-the notch to slice 0 or 7 is about 440 um long and takes most of a cycle. The
-strip has to be as tall as the notch plus a wiring band above it, so it is
-sparse. Fill the rest with decap and a field of spare cells for metal-only
-changes.
+block and clock unit at its ceiling. Each ring stop, port stage and distribution
+stage is placed directly below its slice, because a wire from the notch to slice
+0 or 7 is about 440 um long and takes most of a cycle. The collector stores the
+result groups of slices 0 to 3 west of the notch and those of slices 4 to 7 east
+of it, each half in a region low in the strip, and merges each half's selected
+group there. Only the two merged words cross the band above the notch. The strip
+has to be as tall as the notch plus a wiring band above it, so it is sparse.
+Fill the rest with decap and a field of spare cells for metal-only changes.
 
 Slices at odd positions are mirrored about the vertical axis (MY), so that the
 ring pins and the clock pin keep the same distance to their stops. The slice's

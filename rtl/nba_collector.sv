@@ -27,8 +27,10 @@ module nba_collector
 
   localparam int GROUP_SLOTS = CHUNK_BITS / LANE_BITS;
 
-  // Transport stages from each slice port to the egress at the notch east wall, about one per 230 um.
-  localparam int PIPE_STAGES [SLICES] = '{2, 1, 1, 0, 0, 0, 0, 1};
+  // Transport stages from each slice port to its side's group storage, which lies in the strip
+  // below slices 1 and 2 for the western half and below slices 5 and 6 for the eastern half.
+  localparam int PIPE_STAGES [SLICES] = '{1, 1, 1, 1, 1, 1, 1, 1};
+  localparam int SIDE_SLICES = SLICES / 2;
 
   logic                  score_mode;
 
@@ -38,12 +40,10 @@ module nba_collector
   logic [SLICES-1:0]     beat_last;
   logic [SLICES-1:0]     pipe_busy;
 
-  logic [SLICES-1:0][1:0][GROUP_SLOTS-1:0][LANE_BITS-1:0] group_word;
-  logic [SLICES-1:0][1:0][GROUP_SLOTS-1:0]                group_filled;
+  logic [CHUNK_BITS-1:0] slice_data [SLICES];
   logic [SLICES-1:0]     group_valid;
   logic [SLICES-1:0]     group_take;
-  logic [SLICES-1:0]     group_last;
-  logic [SLICES-1:0]     read_entry;
+  logic [SLICES-1:0]     slice_last;
   logic [SLICES-1:0]     packer_busy;
 
   logic [SLICES-1:0]     priority_mask;
@@ -56,10 +56,11 @@ module nba_collector
   logic                  next_valid;
   logic [2:0]            grant;
   logic [SLICES-1:0]     grant_onehot;
-  logic [SLICES-1:0][1:0][GROUP_SLOTS-1:0] slot_select;
   logic                  grant_valid;
   logic                  group_move;
+  logic                  select_load;
   logic [CHUNK_BITS-1:0] grant_data;
+  logic                  grant_last;
   logic                  egress_in_ready;
   logic                  egress_busy;
 
@@ -91,6 +92,13 @@ module nba_collector
     logic [LANE_BITS-1:0] odd_value;
     logic [GROUP_SLOTS-1:0] hit;
     logic                 link_reset;
+    logic [1:0][GROUP_SLOTS-1:0] filled;
+    logic [1:0][GROUP_SLOTS-1:0] slot_select;
+    logic [1:0][GROUP_SLOTS-1:0][LANE_BITS-1:0] word;
+    logic                 group_ready;
+    logic                 last_select;
+    logic                 ready_if_kept;
+    logic                 ready_if_taken;
 
     // carry results towards the egress
     // The transport stages and the ready towards the slice port follow a registered copy of
@@ -148,9 +156,9 @@ module nba_collector
       // Slots that the group has not written read as zero, so the last group comes out zero-filled.
       always_ff @(posedge clk) begin
         if (rst) begin
-          group_filled[k][e] <= '0;
+          filled[e] <= '0;
         end else if (accept && write_select == 1'(e)) begin
-          group_filled[k][e] <= (index == '0) ? hit : (group_filled[k][e] | hit);
+          filled[e] <= (index == '0) ? hit : (filled[e] | hit);
         end
       end
 
@@ -169,7 +177,7 @@ module nba_collector
           stored <= (j % 2 == 0) ? even_value : odd_value;
         end
 
-        assign group_word[k][e][j] = stored;
+        assign word[e][j] = stored;
       end
     end
 
@@ -196,17 +204,59 @@ module nba_collector
       end
     end
 
-    assign group_valid[k] = full[read_select];
-    assign group_last[k] = last[read_select];
-    assign read_entry[k] = read_select;
+    // keep the group's readiness in a register of its own
+    // The arbiter sits between the two storage halves, so its requests start from registers
+    // beside it, not from the far half's entry flags. The register always equals
+    // full[read_select].
+    assign ready_if_kept = full[read_select] || (accept && group_end && write_select == read_select);
+    assign ready_if_taken = full[!read_select] || (accept && group_end && write_select != read_select);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_ready <= 1'b0;
+      end else begin
+        group_ready <= group_take[k] ? ready_if_taken : ready_if_kept;
+      end
+    end
+
+    assign group_valid[k] = group_ready;
     assign packer_busy[k] = (full != '0) || (index != '0);
+
+    // register the slot selects and the last flag with the grant
+    // A granted group is full, so its entry, filled slots and last flag hold until it leaves.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_select <= '0;
+        last_select <= 1'b0;
+      end else if (select_load) begin
+        for (int e = 0; e < 2; e++) begin
+          slot_select[e] <= (next_onehot[k] && read_select == 1'(e)) ? filled[e] : '0;
+        end
+        last_select <= next_onehot[k] && last[read_select];
+      end
+    end
+
+    assign slice_last[k] = last_select;
+
+    // select the granted group's slots
+    always_comb begin
+      slice_data[k] = '0;
+      for (int e = 0; e < 2; e++) begin
+        for (int j = 0; j < GROUP_SLOTS; j++) begin
+          if (slot_select[e][j]) begin
+            slice_data[k][j*LANE_BITS +: LANE_BITS] = slice_data[k][j*LANE_BITS +: LANE_BITS] | word[e][j];
+          end
+        end
+      end
+    end
   end
 
   // grant complete groups round robin
   // Register the grant a cycle ahead of the group select to keep the arbiter off the select path.
-  // A slice whose group leaves sits out the next grant.
+  // A slice whose group leaves sits out the next grant. A new grant loads only when the current
+  // one is invalid or leaves, so the mask needs the grant alone and not the egress ready.
   assign group_move = grant_valid && egress_in_ready;
-  assign request = group_valid & ~((group_move ? 8'b1 : 8'b0) << grant);
+  assign request = group_valid & ~(grant_valid ? grant_onehot : '0);
 
   // Pick the lowest request above the last grant, else the lowest request.
   assign masked_request = request & priority_mask;
@@ -224,24 +274,18 @@ module nba_collector
     end
   end
 
-  // A granted group is full, so its entry and filled slots hold until it leaves, and the
-  // slot selects of the group multiplexer can be registered with the grant.
+  assign select_load = !grant_valid || group_move;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       grant_valid <= 1'b0;
       grant <= '0;
       grant_onehot <= '0;
-      slot_select <= '0;
       priority_mask <= '1;
-    end else if (!grant_valid || group_move) begin
+    end else if (select_load) begin
       grant_valid <= next_valid;
       grant <= next_grant;
       grant_onehot <= next_onehot;
-      for (int k = 0; k < SLICES; k++) begin
-        for (int e = 0; e < 2; e++) begin
-          slot_select[k][e] <= (next_onehot[k] && read_entry[k] == 1'(e)) ? group_filled[k][e] : '0;
-        end
-      end
       if (next_valid) begin
         priority_mask <= ~(next_onehot | (next_onehot - 1'b1));
       end
@@ -252,19 +296,22 @@ module nba_collector
     assign group_take[k] = group_move && grant_onehot[k];
   end
 
-  // select the granted group, slot by slot
+  // merge each side's groups apart
+  // The two halves of the group storage lie on either side of the notch, and only their merged
+  // words cross the strip above it. Keeping the two sums keeps synthesis from mixing the halves.
+  (* keep *) logic [CHUNK_BITS:0] west_data;
+  (* keep *) logic [CHUNK_BITS:0] east_data;
+
   always_comb begin
-    grant_data = '0;
-    for (int k = 0; k < SLICES; k++) begin
-      for (int e = 0; e < 2; e++) begin
-        for (int j = 0; j < GROUP_SLOTS; j++) begin
-          if (slot_select[k][e][j]) begin
-            grant_data[j*LANE_BITS +: LANE_BITS] = grant_data[j*LANE_BITS +: LANE_BITS] | group_word[k][e][j];
-          end
-        end
-      end
+    west_data = '0;
+    east_data = '0;
+    for (int k = 0; k < SIDE_SLICES; k++) begin
+      west_data = west_data | {slice_last[k], slice_data[k]};
+      east_data = east_data | {slice_last[SIDE_SLICES + k], slice_data[SIDE_SLICES + k]};
     end
   end
+
+  assign {grant_last, grant_data} = west_data | east_data;
 
   // register the egress
   // The egress port's ready reaches only registers, because a clock gate sits
@@ -278,7 +325,7 @@ module nba_collector
     .test_mode (test_mode),
     .in_valid  (grant_valid),
     .in_ready  (egress_in_ready),
-    .in_data   ({group_last[grant], grant, grant_data}),
+    .in_data   ({grant_last, grant, grant_data}),
     .in_need   (1'b1),
     .out_valid (egress_valid),
     .out_ready (egress_ready),
@@ -296,5 +343,25 @@ module nba_collector
   end
 
   assign busy = (pipe_busy != '0) || (packer_busy != '0) || egress_busy;
+
+  // arm the checks at the first reset
+  // The checks stay off until a reset has loaded the code. A two-state simulation starts
+  // every register at random, and a one-bit flag could arm the checks before any reset.
+  logic [31:0] armed;
+  logic        checking;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed <= 32'hA5C3_5A3C;
+    end
+  end
+
+  assign checking = (armed === 32'hA5C3_5A3C);
+
+  // check each readiness register against its entry flags
+  for (genvar k = 0; k < SLICES; k++) begin : g_check
+    assert property (@(posedge clk) !(checking === 1'b1) || rst ||
+                     (g_slice[k].group_ready == g_slice[k].full[g_slice[k].read_select]));
+  end
 
 endmodule

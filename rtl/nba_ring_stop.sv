@@ -3,7 +3,8 @@
 module nba_ring_stop
   import nba_pkg::*;
 #(
-  parameter logic [2:0] POSITION = 3'd0
+  parameter logic [2:0] POSITION = 3'd0,
+  parameter logic [2:0] NEXT_POSITION = 3'd2
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -17,6 +18,7 @@ module nba_ring_stop
   input  logic [2:0]                  in_source,
   input  logic [4:0]                  in_head,
   input  logic                        in_turn,
+  input  logic                        in_free,
 
   // offer from the slice
   input  logic                        tx_valid,
@@ -30,6 +32,7 @@ module nba_ring_stop
   output logic [2:0]                  hop_source,
   output logic [4:0]                  hop_head,
   output logic                        hop_turn,
+  output logic                        hop_free,
   output logic                        turn_held
 );
 
@@ -49,7 +52,7 @@ module nba_ring_stop
   assign has_turn = turn_held || in_turn;
   assign offer_pass = tx_tag[6];
   assign offer_chunk = tx_valid && !tx_tag[6];
-  assign slot_free = !in_valid || (in_source == POSITION);
+  assign slot_free = in_free;
 
   // apply the turn rules in order
   assign pass = has_turn && offer_pass;
@@ -78,6 +81,18 @@ module nba_ring_stop
         hop_turn <= 1'b0;
         turn_held <= (POSITION == 3'd0);
       end
+    end
+  end
+
+  // tell the next stop whether its slot is free
+  // The flag is registered here, so that the next stop's tx_ready starts from a register and
+  // not from a compare of the source after a hop of two slice pitches. It always equals
+  // !hop_valid || hop_source == NEXT_POSITION, and a stop never injects for its successor.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hop_free <= 1'b1;
+    end else if (!hold) begin
+      hop_free <= !inject && (!forward_valid || in_source == NEXT_POSITION);
     end
   end
 
@@ -118,7 +133,9 @@ module nba_ring_stop
 
   assign checking = (armed === 32'hA5C3_5A3C);
 
-  // check injection
+  // check injection and the free flag
   assert property (@(posedge clk) !(checking === 1'b1) || rst || !tx_ready || slot_free);
+  assert property (@(posedge clk) !(checking === 1'b1) || rst ||
+                   (hop_free == (!hop_valid || hop_source == NEXT_POSITION)));
 
 endmodule

@@ -125,6 +125,7 @@ module nba_top
   logic [2:0]                  hop_source [SLICES];
   logic [4:0]                  hop_head [SLICES];
   logic [SLICES-1:0]           hop_turn;
+  logic [SLICES-1:0]           hop_free;
   logic [SLICES-1:0]           turn_held;
   logic [SLICES-1:0]           tx_valid;
   logic [SLICES-1:0]           tx_ready;
@@ -290,7 +291,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd0)
+    .POSITION      (3'd0),
+    .NEXT_POSITION (3'd2)
   ) u_stop_0 (
     .clk        (core_clk),
     .rst        (stop_rst[0]),
@@ -302,6 +304,7 @@ module nba_top
     .in_source  (hop_source[1]),
     .in_head    (hop_head[1]),
     .in_turn    (hop_turn[1]),
+    .in_free    (hop_free[1]),
     .tx_valid   (tx_valid[0]),
     .tx_ready   (tx_ready[0]),
     .tx_data    (tx_data[0]),
@@ -311,6 +314,7 @@ module nba_top
     .hop_source (hop_source[0]),
     .hop_head   (hop_head[0]),
     .hop_turn   (hop_turn[0]),
+    .hop_free   (hop_free[0]),
     .turn_held  (turn_held[0])
   );
 
@@ -403,7 +407,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd1)
+    .POSITION      (3'd1),
+    .NEXT_POSITION (3'd0)
   ) u_stop_1 (
     .clk        (core_clk),
     .rst        (stop_rst[1]),
@@ -415,6 +420,7 @@ module nba_top
     .in_source  (hop_source[3]),
     .in_head    (hop_head[3]),
     .in_turn    (hop_turn[3]),
+    .in_free    (hop_free[3]),
     .tx_valid   (tx_valid[1]),
     .tx_ready   (tx_ready[1]),
     .tx_data    (tx_data[1]),
@@ -424,6 +430,7 @@ module nba_top
     .hop_source (hop_source[1]),
     .hop_head   (hop_head[1]),
     .hop_turn   (hop_turn[1]),
+    .hop_free   (hop_free[1]),
     .turn_held  (turn_held[1])
   );
 
@@ -516,7 +523,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd2)
+    .POSITION      (3'd2),
+    .NEXT_POSITION (3'd4)
   ) u_stop_2 (
     .clk        (core_clk),
     .rst        (stop_rst[2]),
@@ -528,6 +536,7 @@ module nba_top
     .in_source  (hop_source[0]),
     .in_head    (hop_head[0]),
     .in_turn    (hop_turn[0]),
+    .in_free    (hop_free[0]),
     .tx_valid   (tx_valid[2]),
     .tx_ready   (tx_ready[2]),
     .tx_data    (tx_data[2]),
@@ -537,6 +546,7 @@ module nba_top
     .hop_source (hop_source[2]),
     .hop_head   (hop_head[2]),
     .hop_turn   (hop_turn[2]),
+    .hop_free   (hop_free[2]),
     .turn_held  (turn_held[2])
   );
 
@@ -629,7 +639,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd3)
+    .POSITION      (3'd3),
+    .NEXT_POSITION (3'd1)
   ) u_stop_3 (
     .clk        (core_clk),
     .rst        (stop_rst[3]),
@@ -641,6 +652,7 @@ module nba_top
     .in_source  (hop_source[5]),
     .in_head    (hop_head[5]),
     .in_turn    (hop_turn[5]),
+    .in_free    (hop_free[5]),
     .tx_valid   (tx_valid[3]),
     .tx_ready   (tx_ready[3]),
     .tx_data    (tx_data[3]),
@@ -650,6 +662,7 @@ module nba_top
     .hop_source (hop_source[3]),
     .hop_head   (hop_head[3]),
     .hop_turn   (hop_turn[3]),
+    .hop_free   (hop_free[3]),
     .turn_held  (turn_held[3])
   );
 
@@ -742,7 +755,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd4)
+    .POSITION      (3'd4),
+    .NEXT_POSITION (3'd6)
   ) u_stop_4 (
     .clk        (core_clk),
     .rst        (stop_rst[4]),
@@ -754,6 +768,7 @@ module nba_top
     .in_source  (hop_source[2]),
     .in_head    (hop_head[2]),
     .in_turn    (hop_turn[2]),
+    .in_free    (hop_free[2]),
     .tx_valid   (tx_valid[4]),
     .tx_ready   (tx_ready[4]),
     .tx_data    (tx_data[4]),
@@ -763,6 +778,7 @@ module nba_top
     .hop_source (hop_source[4]),
     .hop_head   (hop_head[4]),
     .hop_turn   (hop_turn[4]),
+    .hop_free   (hop_free[4]),
     .turn_held  (turn_held[4])
   );
 
@@ -855,7 +871,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd5)
+    .POSITION      (3'd5),
+    .NEXT_POSITION (3'd3)
   ) u_stop_5 (
     .clk        (core_clk),
     .rst        (stop_rst[5]),
@@ -867,6 +884,7 @@ module nba_top
     .in_source  (hop_source[7]),
     .in_head    (hop_head[7]),
     .in_turn    (hop_turn[7]),
+    .in_free    (hop_free[7]),
     .tx_valid   (tx_valid[5]),
     .tx_ready   (tx_ready[5]),
     .tx_data    (tx_data[5]),
@@ -876,6 +894,7 @@ module nba_top
     .hop_source (hop_source[5]),
     .hop_head   (hop_head[5]),
     .hop_turn   (hop_turn[5]),
+    .hop_free   (hop_free[5]),
     .turn_held  (turn_held[5])
   );
 
@@ -968,7 +987,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd6)
+    .POSITION      (3'd6),
+    .NEXT_POSITION (3'd7)
   ) u_stop_6 (
     .clk        (core_clk),
     .rst        (stop_rst[6]),
@@ -980,6 +1000,7 @@ module nba_top
     .in_source  (hop_source[4]),
     .in_head    (hop_head[4]),
     .in_turn    (hop_turn[4]),
+    .in_free    (hop_free[4]),
     .tx_valid   (tx_valid[6]),
     .tx_ready   (tx_ready[6]),
     .tx_data    (tx_data[6]),
@@ -989,6 +1010,7 @@ module nba_top
     .hop_source (hop_source[6]),
     .hop_head   (hop_head[6]),
     .hop_turn   (hop_turn[6]),
+    .hop_free   (hop_free[6]),
     .turn_held  (turn_held[6])
   );
 
@@ -1081,7 +1103,8 @@ module nba_top
   );
 
   nba_ring_stop #(
-    .POSITION (3'd7)
+    .POSITION      (3'd7),
+    .NEXT_POSITION (3'd5)
   ) u_stop_7 (
     .clk        (core_clk),
     .rst        (stop_rst[7]),
@@ -1093,6 +1116,7 @@ module nba_top
     .in_source  (hop_source[6]),
     .in_head    (hop_head[6]),
     .in_turn    (hop_turn[6]),
+    .in_free    (hop_free[6]),
     .tx_valid   (tx_valid[7]),
     .tx_ready   (tx_ready[7]),
     .tx_data    (tx_data[7]),
@@ -1102,6 +1126,7 @@ module nba_top
     .hop_source (hop_source[7]),
     .hop_head   (hop_head[7]),
     .hop_turn   (hop_turn[7]),
+    .hop_free   (hop_free[7]),
     .turn_held  (turn_held[7])
   );
 

@@ -173,6 +173,27 @@ foreach position [lsort -integer [array names slice_inst]] {
 }
 set middle [expr {$die_width / 2}]
 
+# Draw the group storage regions
+# Left free, the collector's group storage gathered in the strip above the
+# notch, which carries every east-west wire, and routing overflowed there.
+# Slices 0 to 3 store their groups west of the notch and slices 4 to 7 east
+# of it, below the ring stops, so that only the two merged words cross. The
+# transport stages stay free and spread between slice and storage.
+set storage_clearance 48.0
+set storage_top [expr {$notch_height - 4.0}]
+set storage_boxes(west) [list $slice_x(1) $core_space [expr {$notch_x - $storage_clearance}] $storage_top]
+set storage_boxes(east) [list [expr {$notch_east + $storage_clearance}] $core_space \
+  [expr {$slice_x(6) + $slice_width}] $storage_top]
+foreach {side first} {west 0 east 4} {
+  set patterns {}
+  for {set k $first} {$k < $first + 4} {incr k} {
+    foreach register {g_entry* filled* slot_select* index* full* last* write_select* read_select*} {
+      lappend patterns [literal u_collector.g_slice\[$k\].]$register
+    }
+  }
+  region storage_$side [list $storage_boxes($side)] $patterns
+}
+
 # Check slice pins on track
 set off_track 0
 set track_pitch [dbu [dict get $layer_map(M5) x_pitch]]
