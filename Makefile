@@ -23,7 +23,11 @@ include tools/tools.mk
 help:
 	@echo "targets: tech synth-slice floorplan-slice grid-slice scan-slice place-slice"
 	@echo "         cts-slice route-slice final-slice views-slice clean-slice"
-	@echo "         test-gates equiv-slice"
+	@echo "         test-gates equiv-slice test-equiv-slice"
+	@echo "top:     synth-top floorplan-top grid-top scan-top place-top cts-top route-top"
+	@echo "         eco-top final-top flat-timing equiv-top test-equiv-top"
+	@echo "checks:  scan-slice-check scan-top-check four-state-check four-state-netlist-check"
+	@echo "         rc-fit-slice rc-fit-top"
 	@echo "settings: THREADS=$(THREADS) SLICE_SDC=$(SLICE_SDC)"
 
 # Content signatures
