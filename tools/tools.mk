@@ -8,6 +8,7 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 # Place and route
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
+ECO_HOOK := tools/eco.tcl
 
 # Simulation
 SIM := poppy
