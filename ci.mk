@@ -14,13 +14,13 @@ ci-function:
 	$(SIGNOFF) run signoff/nba_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/nba_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
-# Full-size flow as far as it goes
+# Full-size flow at both levels
 # The top reads the slice's views, which exist only once the slice has run,
-# so the two levels run one after the other. The slice is routed.
+# so the two levels run one after the other, each to its GDS.
 ci-flow:
 	$(MAKE) final-slice views-slice
 	$(MAKE) test-gates test-gates-top
-	$(MAKE) place-top
+	$(MAKE) final-top
 
 # Constraints and taps on the placed layouts
 ci-early: ci-flow
@@ -36,12 +36,15 @@ ci-checks: ci-flow
 	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
 	python3 scripts/vt_share.py $(TOP_DIR)/placed.def
 	$(MAKE) scan-slice-check four-state-check
+	$(MAKE) scan-top-check four-state-netlist-check
 
-# Routed slice against its RTL
-# The proof runs after the layout checks, so that a proof left open
-# within its budget does not hide their results.
+# Routed levels against their RTL
+# The proofs run after the layout checks, so that a proof left open
+# within its budget does not hide their results. Each level's changed-gate
+# test must fail.
 ci-equiv: ci-flow ci-early ci-checks
-	$(MAKE) equiv-slice
+	$(MAKE) equiv-slice equiv-top
+	$(MAKE) test-equiv-slice test-equiv-top
 
 # Whole sign-off of every level, outside CI
 # Each level is rebuilt to GDS and judged whole, the slice first, because
@@ -52,7 +55,8 @@ signoff:
 	$(SIGNOFF) run signoff/nba_slice.toml
 	$(MAKE) equiv-slice scan-slice-check four-state-check
 	$(MAKE) final-top
-	$(SIGNOFF) run signoff/nba_top.toml
+	$(MAKE) equiv-top scan-top-check four-state-netlist-check flat-timing rc-fit-top
+	$(SIGNOFF) run signoff/nba_top.toml -j 4
 
 # Pictures for the documents
 # The committed pictures in doc/images are made here from the flow's own.

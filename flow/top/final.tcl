@@ -3,7 +3,7 @@
 set corners_used {ss ff}
 source flow/top/setup.tcl
 source flow/common.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 check_constraints
@@ -28,10 +28,7 @@ estimate_parasitics -global_routing
 puts [format "slack: global_repaired setup WNS %.1f ps" [sta::worst_slack -max]]
 
 # Extract and report at both corners
-# The route still holds shorts above the notch (signoff/pending), so the
-# extraction keeps its result despite them, and the layout is timed and
-# judged as it stands.
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef

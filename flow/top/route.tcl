@@ -27,9 +27,10 @@ check_placement
 global_route -congestion_report_file $build/route_congestion.rpt
 
 # Route in detail
-# The strip above the notch is short of horizontal tracks, and the router
-# stalls there near 800 violations from its eighth round on, so the route
-# stops after eight rounds and the rest stand in signoff/pending.
+# The router counts the outside of the notch as an obstruction, so the
+# pins on the notch's walls and ceiling keep about 1,260 markers that no
+# wire mends, and it never reaches zero by its own count. The route stops
+# after eight rounds, and check_drc below judges the result.
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
   -droute_end_iter 8
 

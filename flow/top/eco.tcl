@@ -1,0 +1,41 @@
+# Top timing repair on the routed layout
+
+set corners_used {ss ff}
+source flow/top/setup.tcl
+source flow/common.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_checked_sdc $sdc_file
+check_constraints
+source $platform_dir/setRC.tcl
+source $rc_file
+set_dont_use $dont_use
+
+# Repair on extracted wires
+# The hook extracts, changes cells, routes the changed nets again and keeps
+# a round only where it gains. Setup aims 3 ps past zero, about what the
+# slice's sign-off read above its flow, and hold keeps the 5 ps margin of
+# the earlier stages. The router stops after the route stage's eight rounds.
+set eco_setup_margin 3
+set eco_hold_margin 5
+set eco_extract_args [list -ext_model_file $rcx_rules]
+set eco_route_args {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 8}
+source $::env(ECO_HOOK)
+
+# Check the route again
+gate_routing
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco.spef
+}
+foreach corner {ss ff} {
+  puts "eco: setup and hold at $corner"
+  report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
+}
+report_setup eco
+
+# Save
+write_db $build/eco.odb
