@@ -141,10 +141,11 @@ proc gate_slack {stage} {
 
 # Check the routed wiring
 # The design rules are checked as the router checks them, after the
-# repair rounds that route again.
+# repair rounds that route again. Pairs of fixed shapes count too, as at
+# sign-off: pins, power wiring and the blocks' obstructions.
 proc gate_routing {} {
   set report $::result_dir/route_check.rpt
-  drt::check_drc -output_file $report -fixed_pairs off
+  drt::check_drc -output_file $report
   set category [[ord::get_db_block] findMarkerCategory DRC]
   set violations 0
   if {$category ne "NULL"} {

@@ -203,10 +203,18 @@ proc ports_like {patterns} {
   return $names
 }
 
+# Pins reach 0.288 um into the slice, so that a wire of the top can end
+# inside one with its line-end keepout (0.048 um on M5) clear of the
+# slice's own wiring, which the abstract shows as an obstruction. At the
+# least length of 0.084 um every top wire ended on the pin's inner end,
+# and the sign-off's router check marked each end against that wiring.
+set pin_size {0.024 0.288}
+
 proc place_row {names y first_x pitch} {
   set x $first_x
   foreach name $names {
-    place_pin -pin_name $name -layer $::edge_layer -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $name -layer $::edge_layer -location [list $x $y] -pin_size $::pin_size \
+      -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
 }

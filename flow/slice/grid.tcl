@@ -23,14 +23,16 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Stitch the ground rails on M3
-# The lowest rail is VSS and lies on the south edge, under the M5 signal
-# pins, which leave no room for the M2-M5 vias of the straps in between.
-# Only the straps beyond the pin row reach it, and the rail dropped 13 mV
-# at the clock root. M3 stitches beside each VSS strap tie every ground
-# rail to the next one, so the edge rail is fed from the row above. VDD
-# needs none, because its lowest rail lies above the pins.
+# Stitch the rails on M3
+# The M5 signal pins on the south and north edges leave no room for the
+# M2-M5 vias of the straps under them, so the rails along both edges are
+# fed only by the straps beyond the pin rows. The south VSS rail dropped
+# 13 mV at the clock root, and once the pins reached 0.288 um into the
+# slice the north edge's VDD dropped 1.27%. M3 stitches beside the straps
+# tie each rail to the next one of its net, so the edge rails are fed from
+# the rows inside.
 add_pdn_stripe -grid core -layer M3 -width 0.018 -pitch 5.4 -offset 0.153 -nets VSS
+add_pdn_stripe -grid core -layer M3 -width 0.018 -pitch 5.4 -offset 0.657 -nets VDD
 add_pdn_connect -grid core -layers {M2 M3}
 
 # Join the SRAM supplies

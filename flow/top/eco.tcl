@@ -15,10 +15,15 @@ set_dont_use $dont_use
 # The hook extracts, changes cells, routes the changed nets again and keeps
 # a round only where it gains. Setup aims 3 ps past zero, about what the
 # slice's sign-off read above its flow, and hold keeps the 5 ps margin of
-# the earlier stages. The router stops after the route stage's eight rounds.
+# the earlier stages. Slew and load keep a margin of a quarter and a fifth,
+# because the sign-off's slow extraction reads long wires about a fifth
+# heavier than the flow's: without it three test enable pins of ring-stop
+# clock gates ended up to 34 ps over the 320 ps slew limit at sign-off.
+# The router stops after the route stage's eight rounds.
 set eco_setup_margin 3
 set eco_hold_margin 5
 set eco_extract_args [list -ext_model_file $rcx_rules]
+set eco_design_args {-slew_margin 25 -cap_margin 20}
 set eco_route_args {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 8}
 source $::env(ECO_HOOK)
 

@@ -292,18 +292,22 @@ proc port_names {patterns} {
 
 # Place ingress and egress on the notch walls
 # Pins keep 4 um from the notch corners, where wires turn round the notch.
+# The router's check counts the notch as an obstruction, so a pin that
+# touches a notch edge is marked as a short and an end-of-line fault. Pins
+# on the notch's edges therefore stand 0.096 um inside them.
 set corner_clearance 4.0
+set notch_gap 0.096
 set wall_low [expr {$core_space + $corner_clearance}]
 set wall_high [expr {$notch_height - $corner_clearance}]
 spread [port_names {ingress_valid ingress_ready ingress_user ingress_data*}] M4 vertical \
-  [expr {$notch_x - $pin_inset}] $wall_low $wall_high
+  [expr {$notch_x - $pin_inset - $notch_gap}] $wall_low $wall_high
 spread [port_names {egress_valid egress_ready egress_user* egress_data*}] M4 vertical \
-  [expr {$notch_east + $pin_inset}] $wall_low $wall_high
+  [expr {$notch_east + $pin_inset + $notch_gap}] $wall_low $wall_high
 
 # Place the register port and clock on the notch ceiling
 # core_clk sits in the middle, with the write channels west of it and the
 # read channels east.
-set ceiling [expr {$notch_height + $pin_inset}]
+set ceiling [expr {$notch_height + $pin_inset + $notch_gap}]
 set m5_offset [dict get $layer_map(M5) x_offset]
 set m5_pitch [dict get $layer_map(M5) x_pitch]
 set clock_x [expr {round(($middle - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]

@@ -53,6 +53,60 @@ define_pdn_grid -name slices -macro -cells nba_slice -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Remove duplicate cut arrays
+# Where an M7 strap ends its overlap with a slice's M6 pin part way, the
+# generator draws a narrower array and single columns on top of its edge
+# columns, and the router's check marks the doubled cuts as spacing
+# faults. A V6 array that lies wholly inside a wider one of its net adds
+# nothing and is removed.
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  array unset cut_rows
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M6"} {
+        lappend cut_rows([$box yMin]) $box
+      }
+    }
+  }
+  foreach key [array names cut_rows] {
+    set arrays $cut_rows($key)
+    if {[llength $arrays] < 2} {
+      continue
+    }
+    set doubled {}
+    foreach inner $arrays {
+      foreach outer $arrays {
+        if {$inner eq $outer || $outer in $doubled} {
+          continue
+        }
+        if {[$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax] &&
+            [$inner yMax] <= [$outer yMax] && [$inner dx] < [$outer dx]} {
+          lappend doubled $inner
+          break
+        }
+      }
+    }
+    foreach box $doubled {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+unset -nocomplain cut_rows
+puts "grid: removed $removed cut arrays inside wider ones"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
