@@ -13,14 +13,16 @@ set_dont_use $dont_use
 
 # Repair on extracted wires
 # The hook extracts, changes cells, routes the changed nets again and keeps
-# a round only where it gains. Setup aims 3 ps past zero, about what the
-# slice's sign-off read above its flow, and hold keeps the 5 ps margin of
-# the earlier stages. Slew and load keep a margin of a quarter and a fifth,
+# a round only where it gains. Setup aims 20 ps past zero, because the
+# sign-off's heavier extraction puts the mean clock arrival, from which the
+# port budgets count, about 18 ps later than the flow's, and the row inputs
+# that met by 3 ps in the flow missed by 15 ps at sign-off. Hold keeps the
+# 5 ps margin of the earlier stages. Slew and load keep a margin of a quarter and a fifth,
 # because the sign-off's slow extraction reads long wires about a fifth
 # heavier than the flow's: without it three test enable pins of ring-stop
 # clock gates ended up to 34 ps over the 320 ps slew limit at sign-off.
 # The router stops after the route stage's eight rounds.
-set eco_setup_margin 3
+set eco_setup_margin 20
 set eco_hold_margin 5
 set eco_extract_args [list -ext_model_file $rcx_rules]
 set eco_design_args {-slew_margin 25 -cap_margin 20}
