@@ -18,6 +18,46 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-signoff-2
+     - top
+     - sign-off, killed for memory after slack
+     - -14.9 (sign-off, eco margin 3 ps)
+     - -4,298
+     - +8.1 (sign-off)
+     -
+     - not judged
+     - 7,193 placed
+     - top-signoff-2.rst
+   * - top-route-3
+     - top
+     - final, GDS, eco stage, flat timing
+     - -3.8 extracted (+3.7 placed, -0.02 after tree)
+     - -3.8 extracted
+     - +8.8
+     - 499 edges over the adjusted capacity, all within free tracks
+     - 0
+     - 7,193 placed
+     - top-route-3.rst
+   * - slice-signoff-5
+     - slice
+     - sign-off, whole run, SIGNOFF PASS
+     - +0.3 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 7,043
+     - slice-signoff-5.rst
+   * - rtl-freeze
+     - both
+     - RTL frozen at 668bb25
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl-freeze.rst
    * - top-signoff-1
      - top
      - sign-off, all groups but routing and drc

@@ -1,0 +1,107 @@
+Top, the collector split across the notch
+=========================================
+
+Run top-route-2 stalled in detailed routing with 1,037 violations in the
+45 um band above the notch. The collector's group storage for all eight
+slices (4,993 cells) had gathered there, among the ring hops, the
+distribution and the result paths that cross the notch.
+
+Collector and ring (commit 668bb25)
+-----------------------------------
+
+Slices 0 to 3 now store their result groups in a region west of the notch,
+and slices 4 to 7 in one east of it, both low in the strip. Each half merges
+its granted slots into a kept 257-bit word, so only the two merged words
+cross the band. Each slice has one transport stage to its half. Three
+registers keep the arbiter's paths short across the halves without changing
+the collector's behaviour in any cycle: a readiness flag per slice beside the
+arbiter, which always equals ``full[read_select]``; the request mask from the
+grant alone; and the granted group's last flag, registered with the slot
+selects. Each ring stop also registers whether its hop is free for the next
+stop, so a slice's ``ring_tx_ready`` starts from a register. RTL assertions
+check the new registers against the flags they stand for, and the top bench
+passes (dot rate 0.9852).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, top
+     - top-route-2
+     - top-route-3
+   * - global routing, gcell edges over the adjusted capacity
+     - 18,142
+     - 946 before repair, 499 after (all within free tracks)
+   * - WNS placed
+     - +22.9 ps
+     - +3.7 ps
+   * - WNS after the clock tree
+     - -0.03 ps
+     - -0.02 ps
+   * - router violations, check with fixed pairs
+     - 1,037 and 37 opens
+     - 0
+   * - WNS extracted, before the eco stage
+     - -79.8 ps
+     - -37.0 ps
+   * - WNS and hold extracted, final
+     - -79.8 ps, +6.5 ps
+     - +3.1 ps, +7.8 ps
+   * - synthesized cells
+     - 25,677
+     - 27,203
+
+Detailed routing now takes under three minutes on 8 threads.
+
+Eco stage
+---------
+
+The new ``eco`` stage sits between route and final. It repairs on extracted
+parasitics, routes the changed nets again, and keeps a round only where it
+gains, with margins of 5 ps on hold, 25% on slew and 20% on load. With a
+setup margin of 3 ps its first round took setup from -37.0 to -3.5 ps, and
+the following rounds gained too little and were undone. The one end left was
+the loop from slice 6's ``ring_tx_tag[6]`` through its ring stop into
+``ring_tx_ready``, whose top part is three gates after the slice's own
+566 ps. That layout went to sign-off (run top-signoff-2), which found 655
+row inputs of the slices 14.9 ps short, where the flow had them 3 ps over.
+The sign-off's heavier extraction puts the mean clock arrival, from which the
+port budgets count, about 18 ps later. The setup margin is now 20 ps: two
+rounds took the flow's setup to +3.1 ps, with the row inputs at +6.0 ps at
+worst and hold at +7.8 ps. That layout has not been through the sign-off
+command.
+
+Router markers against fixed shapes
+-----------------------------------
+
+The sign-off's router check counts pairs of fixed shapes, which the flow's
+gate had left out. On the first clean route it found three kinds of marker:
+
+- every top wire ended on the inner end of a 0.084 um slice pin, where its
+  line-end keepout met the slice's own wiring in the abstract (about 2,300 in
+  one strip of the die). The slice's pins now reach 0.288 um in;
+- the pins on the notch's walls and ceiling touched the notch, which the check
+  counts as an obstruction (1,260). They now stand 0.096 um inside;
+- over slice 3 the grid generator drew single V6 columns on top of a narrower
+  array's edge columns (208). Arrays that lie inside a wider one of their net
+  are removed after the grid is built.
+
+The flow's routing gate now counts fixed pairs as the sign-off does, and reads
+0 at both levels. The longer pins took the slice's north-edge VDD rails off
+their straps' vias, and the slice's drop at sign-off rose to 1.27%, so VDD
+now has M3 stitches like VSS.
+
+Slew
+----
+
+The first sign-off timing of this layout found three test-enable pins of
+ring-stop clock gates 8 to 34 ps over the 320 ps slew limit, on a wire that
+the sign-off's slow extraction reads about a fifth heavier than the flow's
+(287 ps in the flow). The eco stage's margins cover that. A margin in the
+route stage instead added 264 repeaters and took global routing to -68 ps, so
+it was taken out again.
+
+Not run or not met
+------------------
+
+``make flat-timing`` and ``make rc-fit-top`` were not run on this layout.
+The flow's final setup misses by 3.8 ps and stands in ``signoff/pending``.
