@@ -641,7 +641,8 @@ Stage margins
 ~~~~~~~~~~~~~
 
 Each stage repairs to a margin that covers the error of its own estimate, as
-measured on this block (runs slice-signoff-3 and top-route-2).
+measured on this block (runs slice-signoff-5, top-route-3 and
+top-signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -657,21 +658,23 @@ measured on this block (runs slice-signoff-3 and top-route-2).
      - repair after the tree sees the real clock arrivals
    * - global route, slice
      - setup 5 ps
-     - extracted WNS came out 3.0 ps below the repaired global-route WNS, and
-       the wire table reads 6.7% low against extraction
+     - extracted WNS came out 11.1 ps above the repaired global-route WNS,
+       and the wire table reads 7.5% low against extraction
    * - global route, top
      - none
-     - the global-route estimate was 72.6 ps pessimistic, because of its
-       detours round the strip above the notch, though the table reads 17%
-       low against extraction
+     - the global-route estimate was 76.0 ps pessimistic, though the table
+       reads 12.0% low against extraction
+   * - top, on the extracted route (eco stage)
+     - setup 20 ps, hold 5 ps, slew 25%, load 20%
+     - the sign-off's extraction read the row inputs' budgets 18 ps tighter
+       than the flow's, and a test-enable wire's slew a fifth higher
    * - hold inside a slice
      - 6 ps in the slice
-     - flat timing at FF gives the same +10.0 ps inside the slices as the
+     - flat timing at FF gives the same +10.4 ps inside the slices as the
        slice alone, so the margin is not used up
 
 The wire table's error per layer comes from ``make rc-fit-slice`` and
-``make rc-fit-top``. The fitted values are not yet used by the flow, because
-the top's error is dominated by the coupling in its congested strip.
+``make rc-fit-top``. The fitted values are not yet used by the flow.
 
 Critical paths
 ~~~~~~~~~~~~~~

@@ -100,8 +100,26 @@ the sign-off's slow extraction reads about a fifth heavier than the flow's
 route stage instead added 264 repeaters and took global routing to -68 ps, so
 it was taken out again.
 
-Not run or not met
-------------------
+Checks on the final layout
+--------------------------
 
-``make flat-timing`` and ``make rc-fit-top`` were not run on this layout.
-The flow's final setup misses by 3.8 ps and stands in ``signoff/pending``.
+Both routed netlists are proved equal to their RTL (``make equiv-top``, 16 s),
+all eight chains shift (9,634 and 9,635 cycles, ``make scan-top-check``), and
+no control output of the routed top is unknown after reset
+(``make four-state-netlist-check``).
+
+::
+
+   flat: func ss setup WNS -32.3 ps at u_slice_7/u_row_stager.row_data_q[18]$_DFF_P_/D
+   flat: func ff hold WNS 7.8 ps at u_collector.u_egress.g_pointer.g_entry[0].stored_data[223]$_DFF_P_/SI
+   flat: func ff hold inside the slices WNS 10.4 ps at u_slice_0/u_systolic.x_register[7]$_DFF_P_/SI
+   flat: shift ss setup WNS 435.3 ps at u_clock_reset.u_cfg_sync.first_stage$_DFF_P_/D
+   flat: shift ff hold WNS 0.2 ps at axil_rdata[18]
+
+Flat timing misses on the row inputs of the slices by 32.3 ps, which the
+flow's top, timed with the slice's views, meets by 6.0 ps. Why the two differ
+was not examined. The RC fit reads the wire table 12.0% low on nets over 20 um
+(M2 17.4%, M6 15.3%), and the global-route estimate was 76.0 ps pessimistic
+(-72.9 ps against +3.1 ps extracted).
+
+This layout has not been judged by the sign-off command.
