@@ -7,6 +7,13 @@ read_db $build/route.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 check_constraints
+
+# Tighten the row inputs for the repair
+# The sign-off's heavier extraction puts the mean clock arrival, from which
+# the row inputs' 310 ps budget counts, about 21 ps later than the flow's.
+# The repair therefore sees those inputs 25 ps later than the constraints
+# give them. The final stage times the constraints as written.
+set_input_delay {*}[at_mean_arrival core_clk] -max 335 [get_ports {row_valid* row_last* row_data*}]
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
