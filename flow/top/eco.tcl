@@ -8,12 +8,14 @@ set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 check_constraints
 
-# Tighten the row inputs for the repair
+# Tighten the core inputs for the repair
 # The sign-off's heavier extraction puts the mean clock arrival, from which
-# the row inputs' 310 ps budget counts, about 21 ps later than the flow's.
-# The repair therefore sees those inputs 25 ps later than the constraints
-# give them. The final stage times the constraints as written.
-set_input_delay {*}[at_mean_arrival core_clk] -max 335 [get_ports {row_valid* row_last* row_data*}]
+# the input budgets count, about 21 ps later than the flow's. The repair
+# therefore sees the row, ingress and egress inputs 25 ps later than the
+# constraints give them. The final stage times the constraints as written.
+set core_mean [at_mean_arrival core_clk]
+set_input_delay {*}$core_mean -max 335 [get_ports {row_valid* row_last* row_data*}]
+set_input_delay {*}$core_mean -max 300 [get_ports {ingress_valid ingress_data* ingress_user egress_ready}]
 source $platform_dir/setRC.tcl
 source $rc_file
 set_dont_use $dont_use
