@@ -662,12 +662,13 @@ top-signoff-2).
        and the wire table reads 7.5% low against extraction
    * - global route, top
      - none
-     - the global-route estimate was 76.0 ps pessimistic, though the table
-       reads 12.0% low against extraction
+     - the global-route estimate was 64.4 ps pessimistic, though the table
+       reads 11.9% low against extraction
    * - top, on the extracted route (eco stage)
-     - setup 20 ps, hold 5 ps, slew 25%, load 20%
-     - the sign-off's extraction read the row inputs' budgets 18 ps tighter
-       than the flow's, and a test-enable wire's slew a fifth higher
+     - setup 20 ps, core inputs 25 ps, hold 5 ps, slew 25%, load 20%
+     - the sign-off's extraction put the mean clock arrival about 21 ps
+       later than the flow's, which tightens every input budget, and read a
+       test-enable wire's slew a fifth higher
    * - hold inside a slice
      - 6 ps in the slice
      - flat timing at FF gives the same +10.4 ps inside the slices as the

@@ -30,10 +30,10 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - top-signoff-2.rst
    * - top-route-3
      - top
-     - final, GDS, eco stage, flat timing
-     - -3.8 extracted (+3.7 placed, -0.02 after tree)
-     - -3.8 extracted
-     - +8.8
+     - final, GDS, eco stage, flat timing, sign-off timing
+     - -4.5 extracted, -7.3 sign-off timing (+3.7 placed, -0.02 after tree)
+     - -4.5 extracted, -14.8 sign-off timing
+     - +9.4, +11.2 sign-off timing
      - 499 edges over the adjusted capacity, all within free tracks
      - 0
      - 7,193 placed

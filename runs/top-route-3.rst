@@ -45,7 +45,7 @@ passes (dot rate 0.9852).
      - -37.0 ps
    * - WNS and hold extracted, final
      - -79.8 ps, +6.5 ps
-     - +3.1 ps, +7.8 ps
+     - -4.5 ps, +9.4 ps
    * - synthesized cells
      - 25,677
      - 27,203
@@ -57,18 +57,37 @@ Eco stage
 
 The new ``eco`` stage sits between route and final. It repairs on extracted
 parasitics, routes the changed nets again, and keeps a round only where it
-gains, with margins of 5 ps on hold, 25% on slew and 20% on load. With a
-setup margin of 3 ps its first round took setup from -37.0 to -3.5 ps, and
-the following rounds gained too little and were undone. The one end left was
-the loop from slice 6's ``ring_tx_tag[6]`` through its ring stop into
-``ring_tx_ready``, whose top part is three gates after the slice's own
-566 ps. That layout went to sign-off (run top-signoff-2), which found 655
-row inputs of the slices 14.9 ps short, where the flow had them 3 ps over.
+gains, with margins of 5 ps on hold, 25% on slew and 20% on load. Three
+layouts came out of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eco setting
+     - Flow, setup and hold
+     - Sign-off timing at SS
+   * - aim 3 ps
+     - -3.8 ps, +8.8 ps
+     - -14.9 ps on 655 row inputs (run top-signoff-2)
+   * - aim 20 ps
+     - +3.1 ps, +7.8 ps
+     - -14.7 ps on 197 row inputs
+   * - aim 20 ps, core inputs seen 25 ps late
+     - -4.5 ps, +9.4 ps
+     - -7.3 ps on 6 endpoints, hold +11.2 ps
+
 The sign-off's heavier extraction puts the mean clock arrival, from which the
-port budgets count, about 18 ps later. The setup margin is now 20 ps: two
-rounds took the flow's setup to +3.1 ps, with the row inputs at +6.0 ps at
-worst and hold at +7.8 ps. That layout has not been through the sign-off
-command.
+input budgets count, about 21 ps later than the flow's, so inputs that the
+flow met by a few ps missed at sign-off. The eco stage now sees the row,
+ingress and egress inputs 25 ps later than the constraints give them, and the
+final stage times the constraints as written. On the committed layout the
+flow's one miss is the loop from slice 6's ``ring_tx_tag[6]`` through its
+ring stop into ``ring_tx_ready`` (-4.5 ps), whose top part is three gates
+after the slice's own 566 ps. The sign-off's six are the western storage
+half's merged word into the egress entry, a crossing of about 400 um that
+its extraction reads heavier than the flow's. Sign-off timing ran as
+``signoff run signoff/nba_top.toml --only slack,electrical``, which also
+passed every electrical limit.
 
 Router markers against fixed shapes
 -----------------------------------
@@ -103,23 +122,25 @@ it was taken out again.
 Checks on the final layout
 --------------------------
 
-Both routed netlists are proved equal to their RTL (``make equiv-top``, 16 s),
+Both routed netlists are proved equal to their RTL (``make equiv-top``, 15 s),
 all eight chains shift (9,634 and 9,635 cycles, ``make scan-top-check``), and
 no control output of the routed top is unknown after reset
 (``make four-state-netlist-check``).
 
 ::
 
-   flat: func ss setup WNS -32.3 ps at u_slice_7/u_row_stager.row_data_q[18]$_DFF_P_/D
-   flat: func ff hold WNS 7.8 ps at u_collector.u_egress.g_pointer.g_entry[0].stored_data[223]$_DFF_P_/SI
+   flat: func ss setup WNS -13.1 ps at u_slice_1/u_row_stager.row_data_q[92]$_DFF_P_/D
+   flat: func ff hold WNS 2.9 ps at egress_data[241]
    flat: func ff hold inside the slices WNS 10.4 ps at u_slice_0/u_systolic.x_register[7]$_DFF_P_/SI
    flat: shift ss setup WNS 435.3 ps at u_clock_reset.u_cfg_sync.first_stage$_DFF_P_/D
-   flat: shift ff hold WNS 0.2 ps at axil_rdata[18]
+   flat: shift ff hold WNS -2.3 ps at axil_rdata[18]
 
-Flat timing misses on the row inputs of the slices by 32.3 ps, which the
-flow's top, timed with the slice's views, meets by 6.0 ps. Why the two differ
-was not examined. The RC fit reads the wire table 12.0% low on nets over 20 um
-(M2 17.4%, M6 15.3%), and the global-route estimate was 76.0 ps pessimistic
-(-72.9 ps against +3.1 ps extracted).
+Flat timing misses on a row input of slice 1 by 13.1 ps and, in shift mode,
+on hold at ``axil_rdata[18]`` by 2.3 ps. The top timed with the slice's views
+meets both. Why the two differ was not examined. The RC fit reads the wire
+table 11.9% low on nets over 20 um (M2 17.4%, M6 15.1%), and the global-route
+estimate was 64.4 ps pessimistic (-68.9 ps against -4.5 ps extracted).
 
-This layout has not been judged by the sign-off command.
+The committed layout went through the sign-off command's timing and
+electrical checks only. Its whole run was not repeated, because the command's
+own process outgrows the machine's memory (run top-signoff-2).

@@ -59,8 +59,8 @@ Slack at every mode and corner, in ps:
 
 The misses are row inputs of the slices. In the flow the same paths met by
 3 ps. The sign-off's extraction puts the mean clock arrival, from which the
-310 ps input budget counts, about 18 ps later than the flow's, so the eco
-stage now aims 20 ps past zero. The layout that came of it has not been
-judged by the command. An earlier run of this series, before the slew margin,
+310 ps input budget counts, about 18 ps later than the flow's. The eco
+stage now aims 20 ps past zero and sees the core inputs 25 ps late, and the
+command's timing of the resulting layout is in run top-route-3. An earlier run of this series, before the slew margin,
 had found three test-enable pins up to 34 ps over the 320 ps slew limit and
 setup +9.7 ps; the electrical check now passes.
