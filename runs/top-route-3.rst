@@ -142,5 +142,14 @@ table 11.9% low on nets over 20 um (M2 17.4%, M6 15.1%), and the global-route
 estimate was 64.4 ps pessimistic (-68.9 ps against -4.5 ps extracted).
 
 The committed layout went through the sign-off command's timing and
-electrical checks only. Its whole run was not repeated, because the command's
+electrical checks, and its IR drop check run alone:
+
+::
+
+   OPEN  ir           1 of 2 items passed, 1355 s
+           fail drop/VDD: 2.2844 % (at most 2), 16 mV at clkbuf_leaf_4__14853_ (417.528, 100.71)
+
+VSS stays within the 2% share, and VDD misses it in the band above the notch
+under slice 3. The cause was not examined. That check took 23 minutes and
+stayed under 15 GB. Its whole run was not repeated, because the command's
 own process outgrows the machine's memory (run top-signoff-2).
