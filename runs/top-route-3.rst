@@ -105,7 +105,13 @@ gate had left out. On the first clean route it found three kinds of marker:
   are removed after the grid is built.
 
 The flow's routing gate now counts fixed pairs as the sign-off does, and reads
-0 at both levels. The longer pins took the slice's north-edge VDD rails off
+0 at both levels. The sign-off's own routing check, run alone on the final
+layout and stopped for time after the first strip of the die (x under
+161 um), still marked 695 faults there, 690 of them line-end keepouts on M5
+at the inner ends of slice 0's and slice 1's pins (y 113.148 um). It reads the
+wires back from the DEF, and there a top wire runs to the pin's inner end,
+which the flow's database check does not mark. The longer pins did not cure
+that. The longer pins took the slice's north-edge VDD rails off
 their straps' vias, and the slice's drop at sign-off rose to 1.27%, so VDD
 now has M3 stitches like VSS.
 
