@@ -299,7 +299,13 @@ Slice ring port:
        (pass) says that the slice has nothing more to inject in this operation
    * - ``ring_tx_ready``
      - in
-     - the stop injects the offered chunk at this edge
+     - the stop would inject a chunk at this edge; a chunk that the slice
+       offers is injected
+
+``ring_tx_ready`` does not depend on the offer, so that no path runs from a
+slice's offer through its stop back into the same slice within one cycle. The
+slice hands over its first chunk at every edge at which it holds a chunk and
+``ring_tx_ready`` is high, and it never holds one while it offers pass.
 
 A slice consumes the chunk on ``ring_rx_*`` at every edge at which
 ``ring_rx_valid`` is high and ``ring_hold`` is low, so each chunk is consumed

@@ -59,10 +59,12 @@ module nba_ring_stop
   assign inject = has_turn && offer_chunk && slot_free && !pass && !place_turn;
   assign forward_valid = in_valid && (in_source != POSITION);
 
-  // Take tx_valid and the pass bit only at the last gate, because they arrive late from the slice.
-  // A chunk offer never passes, so !pass adds nothing to tx_ready.
+  // Leave the offer out of tx_ready, because the slice's offer and its pop of the chunk would
+  // otherwise close a loop through the stop within one cycle. The slice pops only while it
+  // holds a chunk, and it never holds one while it offers pass, so a pop still equals an
+  // inject outside hold and reset.
   assign slot_open = has_turn && slot_free && !place_turn && !hold && !rst;
-  assign tx_ready = tx_valid && !tx_tag[6] && slot_open;
+  assign tx_ready = slot_open;
 
   // move valid bits and the turn
   // Place the turn at a score start even under hold, because the start is a single pulse.
@@ -135,6 +137,7 @@ module nba_ring_stop
 
   // check injection and the free flag
   assert property (@(posedge clk) !(checking === 1'b1) || rst || !tx_ready || slot_free);
+  assert property (@(posedge clk) !(checking === 1'b1) || rst || !tx_ready || !offer_chunk || inject);
   assert property (@(posedge clk) !(checking === 1'b1) || rst ||
                    (hop_free == (!hop_valid || hop_source == NEXT_POSITION)));
 
