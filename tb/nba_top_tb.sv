@@ -1135,6 +1135,16 @@ module nba_top_tb;
       op = make_operation(MODE_PROJECTION, 8'hFF, 6);
       run_operation(op);
       egress_stall_percent = 0;
+
+      // Between each slice and the egress there is room for about 12
+      // results, so this stall leaves the rest waiting in the slices' own
+      // result FIFOs.
+      note("projection of 12 rows with one long egress stall");
+      op = make_operation(MODE_PROJECTION, 8'hFF, 12);
+      begin_operation(op);
+      cycles(100);
+      egress_stall_left = 900;
+      finish_operation();
     endtask
 
     static task test_value();
