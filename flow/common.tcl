@@ -188,7 +188,34 @@ proc time_with_tree {{free_test 0}} {
 # Extract the routed wires for the timer
 # Each corner reads the SPEF by name; read once, the fast corner's hold
 # comes out a few ps off.
+# Give the cut layers the kit's resistance
+# The technology LEF gives the cuts none, and extraction then read long
+# clock nets about a fifth lighter than the sign-off's extraction, which
+# sets the kit's values on the cuts first. The values are the platform's
+# via resistances, in kilo-ohms there and in ohms on the layer.
+proc set_cut_resistance {} {
+  set channel [open [file join $::platform_dir setRC.tcl]]
+  set text [read $channel]
+  close $channel
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kilo_ohms]} {
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "cut resistance: no layer $name in the technology"
+      }
+      $layer setResistance [expr {$kilo_ohms * 1000.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cut resistance: no via resistance in the platform's setRC.tcl"
+  }
+  puts "cut resistance: $count cut layers set from the platform"
+}
+
 proc extract_for_timing {spef} {
+  set_cut_resistance
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
   if {[llength $::session_corners] > 1} {

@@ -45,6 +45,7 @@ detailed_route -output_drc $result_dir/route_drc.rpt -bottom_routing_layer [lind
 # repaired with the same 6 ps of hold in hand.
 set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
 set extract_args [list -ext_model_file $rcx_rules -exact]
+set_cut_resistance
 repair_clock_tree -max_skew 25 -extract_args $extract_args -route_args $route_args
 unset_dont_use $hold_cells
 repair_routed_timing -hold_margin 6 -extract_args $extract_args -route_args $route_args

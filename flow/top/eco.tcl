@@ -36,6 +36,7 @@ set eco_hold_margin 5
 set eco_extract_args [list -ext_model_file $rcx_rules]
 set eco_design_args {-slew_margin 25 -cap_margin 20}
 set eco_route_args {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 8}
+set_cut_resistance
 source $::env(ECO_HOOK)
 
 # Check the route again

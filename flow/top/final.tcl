@@ -28,6 +28,7 @@ estimate_parasitics -global_routing
 puts [format "slack: global_repaired setup WNS %.1f ps" [sta::worst_slack -max]]
 
 # Extract and report at both corners
+set_cut_resistance
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/final.spef
 foreach corner {ss ff} {
