@@ -82,7 +82,7 @@ $(eval $(call slice_stage,scan,grid.odb,))
 $(eval $(call slice_stage,place,scan.odb,$(SLICE_SDC)))
 $(eval $(call slice_stage,cts,place.odb,$(SLICE_SDC)))
 $(eval $(call slice_stage,route,cts.odb,$(SLICE_SDC)))
-$(eval $(call slice_stage,final,route.odb,$(SLICE_SDC)))
+$(eval $(call slice_stage,final,route.odb,$(SLICE_SDC) scripts/abstract_pins.py))
 
 # Gate test
 # The place stage must stop on a constraint that names a missing port.
@@ -145,6 +145,13 @@ rc-fit-top: build/nba_top/final.odb scripts/rc_fit.py
 test-rc-fit: $(SLICE_DIR)/final.odb scripts/rc_fit.py
 	! python3 scripts/rc_fit.py $(SLICE_DIR)/final.def tests/cases/rc_fit_bad.spef --rc $(TECH_DIR)/rc.tcl \
 	  --log $(SLICE_DIR)/route.log >/dev/null 2>&1 && echo "test-rc-fit: the fit stopped on a foreign SPEF as expected"
+
+# Abstract pins
+# The script must stop on an obstruction that touches two pins' metal.
+.PHONY: test-abstract-pins
+test-abstract-pins: scripts/abstract_pins.py tests/cases/abstract_pins_bad.lef
+	! python3 scripts/abstract_pins.py tests/cases/abstract_pins_bad.lef $(SLICE_DIR)/abstract_pins_bad.lef 2 \
+	  >/dev/null 2>&1 && echo "test-abstract-pins: the script stopped on shared metal as expected"
 
 clean-slice:
 	rm -rf $(SLICE_DIR)

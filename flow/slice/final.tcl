@@ -27,7 +27,13 @@ write_gds -tech $klayout_tech -cells $cell_gds -allow_empty {fakeram.*} $result_
 # and their edge, which left the top's router thousands of faults there.
 # The shapes are not grown, because the default growth merges the south
 # pins' wires into one M5 block over every pin.
-write_abstract_lef -bloat_factor 0 -edge_detail 2 $result_dir/$design.lef
+write_abstract_lef -bloat_factor 0 -edge_detail 2 $result_dir/${design}_written.lef
+
+# Give the pins their own metal
+# The writer copies each pin's own wire into the obstruction too, so a pin
+# ends against its own metal and every top wire's line end there is marked.
+# Metal that overlaps a pin and ends inside the 2 um band joins the pin.
+exec python3 scripts/abstract_pins.py $result_dir/${design}_written.lef $result_dir/$design.lef 2 >@ stdout
 
 # Extract and time
 # The timer takes the extracted wires by SPEF. Timing uses the committed
