@@ -173,6 +173,22 @@ foreach position [lsort -integer [array names slice_inst]] {
 }
 set middle [expr {$die_width / 2}]
 
+# Draw the distribution node regions
+# A node that feeds two slices sits in the channel between them, where the
+# design places it. Left free, the placer drew each node toward the root,
+# and the node between slices 6 and 7 stood 170 um from slice 7's load
+# pins, whose budget is 40% of the period: those inputs missed by up to
+# 12.6 ps after routing. The node's registers go into a box just below the
+# port bands, centred on the channel, and its logic stays free.
+set node_width 32.0
+set node_depth 20.0
+foreach {node west} {u_node_01 0 u_node_45 4 u_node_67 6} {
+  set centre [expr {($slice_x($west) + $slice_width + $slice_x([expr {$west + 1}])) / 2}]
+  set y1 [expr {$strip_top - $band_depth}]
+  region dist_$node [list [list [expr {$centre - $node_width / 2}] [expr {$y1 - $node_depth}] \
+    [expr {$centre + $node_width / 2}] $y1]] [list [literal u_dist.$node.]*]
+}
+
 # Draw the group storage regions
 # Left free, the collector's group storage gathered in the strip above the
 # notch, which carries every east-west wire, and routing overflowed there.
