@@ -38,6 +38,17 @@ foreach layer {M8 M9} {
     }
   }
 }
+# Each rail also runs two M8 straps between the other rail's three, so
+# that both rails have M8 every 2.7 um and no row of cells lies 25 um
+# from its rail's M8. With M8 of one rail only under the rows below the
+# slices, VDD dropped 2.28% there while VSS, whose M8 ran above them,
+# passed (run top-route-3).
+foreach {net centre} [list VDD [expr {$bump_offset + $bump_pitch / 2}] VSS $bump_offset] {
+  foreach shift [list [expr {-$strap_gap / 2}] [expr {$strap_gap / 2}]] {
+    add_pdn_stripe -grid top -layer M8 -width $strap_width -pitch $bump_pitch \
+      -offset [expr {$centre + $shift - $strap_width / 2}] -nets $net
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
