@@ -34,6 +34,11 @@ write_spef $build/final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
+
+# Read the constraints again, so that port budgets count from the mean
+# clock arrival on the extracted wires, as at sign-off
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
 puts [format "slack: routed setup WNS %.1f ps" [sta::worst_slack -max]]
 foreach corner {ss ff} {
   puts "final: setup and hold at $corner"
