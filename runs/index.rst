@@ -18,6 +18,26 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-route-4
+     - top
+     - final, GDS, eco stage, flat timing, sign-off timing, routing, IR
+     - +5.3 extracted, +4.3 sign-off timing (+16.8 placed, -0.0 after tree)
+     - 0
+     - +3.2, +1.8 sign-off timing
+     - 562 edges over the adjusted capacity, all within free tracks
+     - 0
+     - 6,995 placed
+     - top-route-4.rst
+   * - slice-signoff-6
+     - slice
+     - sign-off, whole run, SIGNOFF PASS, figures recorded
+     - +0.3 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 7,043
+     - slice-signoff-6.rst
    * - top-signoff-2
      - top
      - sign-off, killed for memory after slack

@@ -2,9 +2,9 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 668bb25, which split the collector's group
-storage across the notch and registered the ring's free flag. No file under
-``rtl/`` has changed since. The changes after it are in the layout, the
-constraints' use and the checks only.
+storage across the notch and registered the ring's free flag. One file under
+``rtl/`` has changed since, for the reason given below. The other changes
+after it are in the layout, the constraints' use and the checks.
 
 The last RTL changes and their reasons:
 
@@ -54,3 +54,28 @@ lock,coverage,mutants``):
 
 No coverage exclusion is used. Every later RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - bb7038d
+     - the ring stop's ``tx_ready`` is the open slot alone, without the
+       slice's offer; a new RTL check asserts that an open slot with a
+       chunk offered injects
+     - the timing report after the top's clock tree (run top-route-4): the
+       loop from a slice's ``ring_tx_valid`` through its stop into its own
+       ``ring_tx_ready`` missed setup by 10.6 ps, and it was the flow's last
+       miss of run top-route-3
+
+The change touches the top only, and the slice is unchanged. The slice pops
+a chunk only while it holds one, and its own RTL check holds that it never
+holds one while it offers pass, so every pop is still an inject outside
+hold and reset. The top bench passes all nine runs (dot rate 0.9852), the
+routed top is proved equal to the changed RTL, and the mutant check at the
+top still passes.
