@@ -24,10 +24,13 @@ set strap_gap 5.4
 # Define the strip grid
 # Rails on M1 and M2, then M5, M6 and M7 straps up to the bump mesh on M8
 # and M9. Over a slice only M7 to M9 remain, since its abstract blocks M1 to M6.
+# The M5 straps stand 5.4 um apart. At 10.8 um, the 0.018 um rails between
+# them and their via stacks up to M5 took the band of top cells under the
+# slices to a drop of 2.49% on VDD and 2.11% on VSS.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 5.4
 foreach layer {M8 M9} {
