@@ -20,11 +20,11 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - Record
    * - top-route-4
      - top
-     - final, GDS, eco stage, flat timing, sign-off timing, routing, IR
-     - +5.3 extracted, +4.3 sign-off timing (+16.8 placed, -0.0 after tree)
+     - final, GDS, eco stage, flat timing; sign-off timing, routing, IR and levels run alone, part of DRC
+     - +6.0 extracted, +2.2 sign-off timing (+16.2 placed, -0.0 after tree)
      - 0
-     - +3.2, +1.8 sign-off timing
-     - 562 edges over the adjusted capacity, all within free tracks
+     - +10.1, +4.1 sign-off timing
+     - 1,390 edges over the adjusted capacity, all within free tracks
      - 0
      - 6,995 placed
      - top-route-4.rst
