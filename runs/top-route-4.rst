@@ -143,4 +143,6 @@ and was stopped after 24 to land this run's work, with its process under 7 GB. I
 marked rules that stock blocks do not break: GCUT.AUX.1 63 times at cells
 (one column of them at x 309.04 um), M4.W.5 20 times, M5.W.5 and M6.W.5 4
 times each, M2.A.1 3 times, M2.S.2 and M2.S.6 once, and 1,286 markers of a
-rule with no name. These were not examined.
+rule with no name. The GCUT.AUX.1 markers that were looked up (8 of them)
+all lie where decap fill cells abut, such as two DECAPx10 cells at
+x 309.096 um or a DECAPx4 beside a FILLER cell; the rest were not examined.
