@@ -42,9 +42,60 @@ for {set position 0} {$position < 8} {incr position} {
 puts "flat: read parasitics of the top and $copies slices at $corner"
 report_parasitic_annotation
 
+# Count port budgets from the top's own registers
+# The constraints count each port's budget from the register whose clock
+# arrival lies nearest the mean arrival. Timed alone, the top sees only its
+# own registers there, since a slice is a macro. Flat, the slices' registers
+# would join them and move the mean about 16 ps later (run top-route-4),
+# which is not the budget that the top was built and signed off to. The
+# copy of the constraints read here takes that register from the top's own.
+proc top_reference {clock} {
+  set gaps {}
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set own [dict filter $pins script {pin time} {
+      expr {![string match u_slice_*/* [get_full_name $pin]]}
+    }]
+    if {[dict size $own] == 0} {
+      utl::error FLW 42 "flat: no register of the top's own on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+    dict for {pin time} $own {
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+    }
+    puts [format "flat: %s mean arrival %.1f ps over %d of the top's registers, %.1f ps over all %d" \
+      $clock $mean [dict size $own] \
+      [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}] [dict size $pins]]
+  }
+  if {[dict size $gaps] == 0} {
+    utl::error FLW 43 "flat: no clock arrival on $clock"
+  }
+  set best ""
+  dict for {pin gap} $gaps {
+    set worst [tcl::mathfunc::max {*}$gap]
+    if {$best eq "" || $worst < $best_gap} {
+      set best $pin
+      set best_gap $worst
+    }
+  }
+  puts "flat: $clock port budgets count from [get_full_name $best]"
+  return [list -clock $clock -reference_pin $best]
+}
+set channel [open $sdc_file]
+set text [read $channel]
+close $channel
+set hooked [regsub -line {^source /opt/signoff/sdc\.tcl$} $text \
+  "&\nrename at_mean_arrival {}\ninterp alias {} at_mean_arrival {} top_reference" text]
+if {$hooked != 1} {
+  utl::error FLW 44 "flat: $sdc_file sources the budget helper $hooked times, not once"
+}
+set flat_sdc $top_dir/flat_${mode}_${corner}.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+
 # Time in the mode's constraints
 set ::clock_tree_built 1
-read_checked_sdc $sdc_file
+read_checked_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 check_constraints
 
