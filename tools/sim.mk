@@ -119,3 +119,66 @@ test-four-state-netlist-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(RESET_B
 	grep -q "four_state: FAIL" $(SIM_DIR)/four_state_netlist_early.log
 	@grep -m 3 "is unknown" $(SIM_DIR)/four_state_netlist_early.log
 	@echo "test-four-state-netlist-check: the early check failed as expected"
+
+# Clock gates and memory enables
+# The monitor is bound into every nba_slice of the unchanged testbenches.
+# Each run must pass and print one summary line for each slice it holds,
+# so a monitor that was never bound fails the run too.
+GATE_CHECK_DIR ?= $(SIM_DIR)/gate_check
+GATE_CHECK_SLICE ?= rtl/nba_slice.sv
+GATE_MONITOR := tests/clock_gate_monitor.sv
+GATE_SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nba_slice.json"))["files"]))')
+GATE_SLICE_TESTS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("designs/nba_slice.json"))["bench"]["plusargs"]))')
+GATE_TOP_TESTS ?= +test=workload +test=domain_resets
+GATE_CHECK_RUN = $(GATE_SIM) --threads 1 --build-threads 1 $(MACRO_MODELS) tb/nba_model_pkg.sv
+
+.PHONY: gate-check test-gate-check
+
+# Run each test of one bench, $(1), on the sources $(2) with the tests $(3),
+# and expect $(4) summary lines. A test's plusargs are joined by commas.
+define gate_check_bench
+	@for test in $(3); do \
+	  plusargs=$$(echo $$test | tr , ' '); \
+	  log=$(GATE_CHECK_DIR)/$(1)_$$(echo $$test | sed 's/+test=//; s/[^a-z0-9]\+/_/g').log; \
+	  if $(GATE_CHECK_RUN) --top $(1) $(2) tb/$(1).sv $(GATE_MONITOR) $$plusargs > $$log 2>&1 && \
+	     [ $$(grep -c '^clock_gate_monitor: .* memories rested' $$log) -eq $(4) ]; then \
+	    echo "gate-check: $(1) $$plusargs passed"; \
+	  else \
+	    echo "gate-check: $(1) $$plusargs FAILED ($$log)"; \
+	    echo $$log >> $(GATE_CHECK_DIR)/failed; \
+	  fi; \
+	done
+endef
+
+gate-check: $(GATE_SLICE_RTL) $(TOP_ALL_RTL) $(GATE_CHECK_SLICE) $(GATE_MONITOR) tb/nba_slice_tb.sv tb/nba_top_tb.sv
+	@rm -rf $(GATE_CHECK_DIR) && mkdir -p $(GATE_CHECK_DIR)
+	$(call gate_check_bench,nba_slice_tb,$(patsubst rtl/nba_slice.sv,$(GATE_CHECK_SLICE),$(GATE_SLICE_RTL)),$(GATE_SLICE_TESTS),1)
+	$(call gate_check_bench,nba_top_tb,$(patsubst rtl/nba_slice.sv,$(GATE_CHECK_SLICE),$(TOP_ALL_RTL)),$(GATE_TOP_TESTS),8)
+	@grep -h 'clock_gate_monitor: ' $(GATE_CHECK_DIR)/*.log | grep -v 'memories rested' | head -n 3 || true
+	@if [ -s $(GATE_CHECK_DIR)/failed ]; then \
+	  echo "gate-check: FAIL, $$(wc -l < $(GATE_CHECK_DIR)/failed) of $$(ls $(GATE_CHECK_DIR)/*.log | wc -l) runs failed"; exit 1; \
+	fi
+	@echo "gate-check: PASS, $$(ls $(GATE_CHECK_DIR)/*.log | wc -l) runs, every clock gate open in reset and closed at least once, every memory at rest at least once"
+
+# Bad slice RTL
+# Each copy of the slice changes one enable and must fail the check with
+# the monitor's message. The unchanged RTL runs first and must pass.
+GATE_BAD_DIR := $(SIM_DIR)/gate_bad
+
+# Copy the slice as $(1) with the edit $(2), and expect the message $(3).
+define gate_check_bad
+	@mkdir -p $(GATE_BAD_DIR)
+	sed "$(2)" rtl/nba_slice.sv > $(GATE_BAD_DIR)/$(1).sv
+	[ $$(diff rtl/nba_slice.sv $(GATE_BAD_DIR)/$(1).sv | grep -c '^>') -eq 1 ]
+	! $(MAKE) --no-print-directory gate-check GATE_CHECK_SLICE=$(GATE_BAD_DIR)/$(1).sv \
+	  GATE_CHECK_DIR=$(GATE_BAD_DIR)/$(1) > $(GATE_BAD_DIR)/$(1).log 2>&1
+	@grep "gate-check: FAIL" $(GATE_BAD_DIR)/$(1).log
+	@grep -h -F "$(3)" $(GATE_BAD_DIR)/$(1)/*.log | sed -n 1p
+	@echo "test-gate-check: $(1) failed as expected, with the monitor's message in" \
+	  "$$(grep -l -F "$(3)" $(GATE_BAD_DIR)/$(1)/*.log | wc -l) runs"
+endef
+
+test-gate-check: gate-check
+	$(call gate_check_bad,engine_reset,s/(engine_enable || slice_reset)/(engine_enable)/,u_engine_gate has enable)
+	$(call gate_check_bad,systolic_open,s/(systolic_enable || slice_reset)/(1'b1)/,gate u_systolic_gate never closed)
+	$(call gate_check_bad,score_enabled,s/\.enable *(score_enable)/.enable (1'b1)/,memory u_score_tile enabled in every cycle)
