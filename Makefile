@@ -27,7 +27,7 @@ help:
 	@echo "top:     synth-top floorplan-top grid-top scan-top place-top cts-top route-top"
 	@echo "         eco-top final-top flat-timing equiv-top test-equiv-top"
 	@echo "checks:  scan-slice-check scan-top-check four-state-check four-state-netlist-check"
-	@echo "         rc-fit-slice rc-fit-top"
+	@echo "         rc-fit-slice rc-fit-top gate-check test-gate-check"
 	@echo "settings: THREADS=$(THREADS) SLICE_SDC=$(SLICE_SDC)"
 
 # Content signatures

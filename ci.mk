@@ -13,6 +13,7 @@ ci: ci-function ci-flow ci-early ci-checks ci-equiv
 ci-function:
 	$(SIGNOFF) run signoff/nba_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/nba_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
+	$(MAKE) test-gate-check
 
 # Full-size flow at both levels
 # The top reads the slice's views, which exist only once the slice has run,
@@ -56,7 +57,7 @@ signoff:
 	$(MAKE) equiv-slice scan-slice-check four-state-check
 	$(MAKE) final-top
 	$(MAKE) equiv-top scan-top-check four-state-netlist-check flat-timing rc-fit-top
-	$(SIGNOFF) run signoff/nba_top.toml -j 4
+	$(SIGNOFF) run signoff/nba_top.toml -j 12
 
 # Pictures for the documents
 # The committed pictures in doc/images are made here from the flow's own.
