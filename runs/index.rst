@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-signoff-3
+     - top
+     - sign-off, whole run, SIGNOFF PASS, figures recorded (layout of top-route-4)
+     - +2.2 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     -
+     - 0 on 771 windows
+     - 8,602.6 at sign-off
+     - top-signoff-3.rst
    * - top-route-4
      - top
      - final, GDS, eco stage, flat timing; sign-off timing, routing, IR and levels run alone, part of DRC
