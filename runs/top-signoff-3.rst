@@ -93,3 +93,20 @@ outside the sign-off, with both testbenches (``make gate-check``, in CI), and
 fails on a gate held open (``make test-gate-check``). It does not enter the
 sign-off's mutant count, so mutants 10, 98 and 101 at the top and 9, 10, 35
 and 110 at the slice still count as survivors there.
+
+Second draw of DRC windows
+--------------------------
+
+On a new machine, the layout was rebuilt from a clean clone at commit 9da3833
+by a dry run of CI (35 min, every step passed); its flow gates gave the same
+figures as run top-route-4 (setup +6.0 ps, hold +10.1 ps extracted). On that
+layout, ``signoff run signoff/nba_top.toml --only drc --seed 2 -j 12`` drew
+another 771 windows and took 1 h 43 min::
+
+   PASS  drc          3 of 3 items passed, 6176 s
+           note: the deck ran on 771 of the die's 3854 windows; --seed draws others
+           note: 445570 markers lie in 16 rules that stock blocks break too, and are not judged
+
+How far this draw overlaps the first was not counted, so the two draws cover
+at most 1,542 of the 3,854 windows; the rest of the die has not been checked
+by the deck.
