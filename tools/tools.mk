@@ -9,6 +9,8 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 ECO_HOOK := tools/eco.tcl
+# The layout tool's own commands under plain names, for every layout script
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Simulation
 SIM := poppy
