@@ -80,3 +80,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_dot_rate"
 min = 0.95
+
+# outline at RTL freeze: eight slices at 63% utilization, 12 um channels, the strip and the notch
+[[goal]]
+figure = "die_area_um2"
+max = 378300

@@ -74,20 +74,22 @@ foreach pattern {*u_value_weight_0* *u_score_tile* *u_value_weight_1* *u_value_r
   lappend small [list $side [lindex $found 0]]
 }
 
-# Size the outline
-# Utilization counts cells, taps and macros over the core. Clock tree,
-# repair and hold buffers added 13 to 18% to the scan netlist's area by
-# the routed layout, and taps take about one site in 200. The width is
-# the plan's, a multiple of the 0.432 um site and M5 grid, and the height
-# is a whole number of row pairs, never less than the macro stacks with
-# the north and south bands and a 2 um gap between them.
+# State the outline
+# The outline is frozen with the RTL. It was sized once from the frozen
+# netlist: cells plus scan twins with 15% growth for clock tree, repair and
+# hold buffers, taps at one site in 200 and 63% utilization, which gave
+# 1,062 rows on the plan's width of 241 sites (doc/plan.rst, slice
+# outline). The stage now states it and only reports what the netlist
+# would ask, and stops if the macro stacks no longer fit.
+set width 104.112
+set rows 1062
+set row_height 0.27
+set height [expr {$rows * $row_height}]
+set north_band 20.0
+set south_band 6.0
 set utilization 0.63
 set repair_growth 0.15
 set tap_share 0.005
-set width 104.112
-set row_height 0.27
-set north_band 20.0
-set south_band 6.0
 
 # Stacked macros keep 0.96 um (20 M4 tracks) apart, because the router
 # could not reach pins beside an abutting neighbour without breaking
@@ -106,16 +108,13 @@ foreach entry $small {
   set stack_height($side) [expr {$stack_height($side) + [lindex [macro_size $inst] 1] + $macro_gap}]
 }
 set least_height [expr {$north_band + $column_height + 2.0 + max($stack_height(west), $stack_height(east))}]
-set standard_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
-set core_area [expr {($standard_area + $macro_area) / ($utilization - $tap_share)}]
-set rows [expr {2 * int(ceil(max($core_area / $width, $least_height) / $row_height / 2.0))}]
-set height [expr {$rows * $row_height}]
-if {$core_area / $width < $least_height} {
-  puts [format "floorplan: the macros need %.1f um, more than %.1f um for %.0f%% utilization" \
-    $least_height [expr {$core_area / $width}] [expr {100 * $utilization}]]
+if {$height < $least_height} {
+  error [format "floorplan: the macros need %.1f um, more than the outline's %.3f um" $least_height $height]
 }
-puts [format "floorplan: outline %.3f x %.3f um (%d rows) for %.1f um2 of cells after growth" \
-  $width $height $rows $standard_area]
+set standard_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
+set asked_area [expr {($standard_area + $macro_area) / ($utilization - $tap_share)}]
+puts [format "floorplan: outline %.3f x %.3f um (%d rows), %.1f um2; the netlist with growth asks %.1f um2" \
+  $width $height $rows [expr {$width * $height}] $asked_area]
 
 # Make rows and tracks
 # The core fills the die, so that macros can sit flush with its edges.

@@ -28,36 +28,40 @@ proc snap {microns step} {
   return [expr {round($microns / $step) * $step}]
 }
 
-# Size the outline from the slice
-# Slice width, pitch and positions are multiples of 0.432 um, the common step
-# of the site and the M3 and M5 pitches, so that slice pins stay on track.
-# Channels are 27 steps (11.664 um) and the east and west margins 24 steps.
-set slice_master [[ord::get_db] findMaster nba_slice]
-set slice_width [microns [$slice_master getWidth]]
-set slice_height [microns [$slice_master getHeight]]
+# State the outline
+# The outline is frozen with the RTL. It was derived once from the slice's
+# outline (doc/plan.rst, top outline): eight slices at a pitch of 268 steps
+# of 0.432 um, the common step of the site and the M3 and M5 pitches, so
+# that slice pins stay on track, with channels of 27 steps (11.664 um) and
+# east and west margins of 24 steps; a height of 6/5 of the strip's band
+# above the notch (45.36 um), the slice and the row buffer band (4.86 um),
+# in whole row pairs; a notch of a quarter of the width and a sixth of the
+# height. The stage states the numbers and stops if the slice's view no
+# longer fits them.
 set step 0.432
-if {[$slice_master getWidth] % [dbu $step] != 0} {
-  utl::error FLW 1 "slice width $slice_width is not a multiple of $step um"
-}
-set channel [expr {27 * $step}]
-set margin [expr {24 * $step}]
-set pitch [expr {$slice_width + $channel}]
-set die_width [expr {2 * $margin + 7 * $pitch + $slice_width}]
-
-# Stack the strip, the slices and the row buffer band
-# The strip's band above the notch is 45.36 um, and 4.86 um above the slices
-# hold the row ports' buffers. The notch is a sixth of the height, so the
-# height is 6/5 of the rest. Heights are whole pairs of rows.
-set row_pair 0.54
-set band 45.36
+set slice_width 104.112
+set slice_height 286.740
+set channel 11.664
+set margin 10.368
+set pitch 115.776
+set die_width 935.280
+set die_height 404.460
 set top_band 4.86
-set height [expr {1.2 * ($band + $slice_height + $top_band)}]
-set die_height [expr {ceil($height / $row_pair) * $row_pair}]
-set notch_height [snap [expr {$die_height / 6}] $row_pair]
-set slice_y [expr {floor(($die_height - $top_band - $slice_height) / $row_pair) * $row_pair}]
-set notch_width [snap [expr {$die_width / 4}] $step]
-set notch_x [snap [expr {($die_width - $notch_width) / 2}] $step]
+set row_pair 0.54
+set slice_y 112.860
+set notch_width 233.712
+set notch_height 67.500
+set notch_x 350.784
 set notch_east [expr {$notch_x + $notch_width}]
+set slice_master [[ord::get_db] findMaster nba_slice]
+set view_width [microns [$slice_master getWidth]]
+set view_height [microns [$slice_master getHeight]]
+if {abs($view_width - $slice_width) > 1e-3 || abs($view_height - $slice_height) > 1e-3} {
+  utl::error FLW 1 "slice view is $view_width x $view_height um, the frozen outline holds $slice_width x $slice_height um"
+}
+if {abs($die_width - (2 * $margin + 7 * $pitch + $slice_width)) > 1e-3 || abs($pitch - $slice_width - $channel) > 1e-3} {
+  utl::error FLW 2 "die width, pitch, channel and margins disagree"
+}
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um,\
   notch [format %.3f $notch_width] x [format %.3f $notch_height] um at x [format %.3f $notch_x]"
 puts "floorplan: slices [format %.3f $slice_width] x [format %.3f $slice_height] um at pitch\
