@@ -16,6 +16,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 -include flow/top.mk
+-include flow/views.mk
 
 .PHONY: FORCE help tech synth-slice floorplan-slice grid-slice scan-slice \
 	place-slice cts-slice route-slice final-slice views-slice clean-slice test-gates
@@ -54,7 +55,7 @@ $(TECH_FILES) &: $(TECH_DIR)/tech.sig
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nba_slice.json"))["files"]))')
 SLICE_ENV = DESIGN=nba_slice TECH_DIR=$(TECH_DIR) RESULT_DIR=$(SLICE_DIR) \
 	SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
-SLICE_COMMON := flow/common.tcl flow/scan.tcl $(TECH_FILES)
+SLICE_COMMON := flow/common.tcl flow/scan.tcl flow/margins.tcl flow/rc/nba_slice.tcl $(LAYOUT_HOOKS) $(TECH_FILES)
 
 # Slice synthesis
 synth-slice: $(SLICE_DIR)/synth.v
@@ -140,25 +141,36 @@ clock-report: $(SLICE_DIR)/final.odb flow/slice/clock.tcl flow/clock_arrivals.tc
 	grep -h "^clock:" $(foreach mode,func shift,$(foreach corner,ss ff,$(SLICE_DIR)/clock_$(mode)_$(corner).log \
 	  $(TOP_DIR)/flat_$(mode)_$(corner).log))
 
-# Wire RC fit
-# The flow's per-layer table is compared with extraction of the routed slice.
-.PHONY: rc-fit-slice test-rc-fit
-rc-fit-slice: $(SLICE_DIR)/final.odb scripts/rc_fit.py
-	python3 scripts/rc_fit.py $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef --rc $(TECH_DIR)/rc.tcl \
-	  --log $(SLICE_DIR)/route.log --report $(SLICE_DIR)/rc_fit.rst --table $(SLICE_DIR)/rc_fit.tcl
-	cat $(SLICE_DIR)/rc_fit.rst
+# Wire table
+# The level's table (flow/rc) is judged against the extraction of its
+# routed layout: each layer's median capacitance error on nets over 20 um
+# within 10%, and the global route's setup WNS within 15 ps of the
+# extracted WNS of the same netlist. rc-table-* writes the fitted table
+# over the committed one, which the next layout then reads.
+.PHONY: rc-fit-slice rc-fit-top rc-table-slice rc-table-top test-rc-fit
+RC_LIMITS := --max-error 10 --max-gap 15
 
-# The top's table is the platform's, whose M1 to M6 the set-up keeps.
-.PHONY: rc-fit-top
-rc-fit-top: build/nba_top/final.odb scripts/rc_fit.py
-	python3 scripts/rc_fit.py build/nba_top/final.def build/nba_top/final.spef \
-	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --log build/nba_top/final.log \
-	  --report build/nba_top/rc_fit.rst --table build/nba_top/rc_fit.tcl
-	cat build/nba_top/rc_fit.rst
+rc-fit-slice: $(SLICE_DIR)/final.odb scripts/rc_fit.py
+	python3 scripts/rc_fit.py $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef --rc flow/rc/nba_slice.tcl \
+	  --log $(SLICE_DIR)/route.log --report $(SLICE_DIR)/rc_fit.rst --table $(SLICE_DIR)/rc_fit.tcl \
+	  --level nba_slice $(RC_LIMITS)
+
+rc-fit-top: $(TOP_DIR)/final.odb scripts/rc_fit.py
+	python3 scripts/rc_fit.py $(TOP_DIR)/final.def $(TOP_DIR)/final.spef --rc flow/rc/nba_top.tcl \
+	  --log $(TOP_DIR)/route.log --report $(TOP_DIR)/rc_fit.rst --table $(TOP_DIR)/rc_fit.tcl \
+	  --level nba_top $(RC_LIMITS)
+
+rc-table-slice:
+	-$(MAKE) rc-fit-slice
+	cp $(SLICE_DIR)/rc_fit.tcl flow/rc/nba_slice.tcl
+
+rc-table-top:
+	-$(MAKE) rc-fit-top
+	cp $(TOP_DIR)/rc_fit.tcl flow/rc/nba_top.tcl
 
 # The fit must stop on a SPEF whose nets are not the DEF's.
 test-rc-fit: $(SLICE_DIR)/final.odb scripts/rc_fit.py
-	! python3 scripts/rc_fit.py $(SLICE_DIR)/final.def tests/cases/rc_fit_bad.spef --rc $(TECH_DIR)/rc.tcl \
+	! python3 scripts/rc_fit.py $(SLICE_DIR)/final.def tests/cases/rc_fit_bad.spef --rc flow/rc/nba_slice.tcl \
 	  --log $(SLICE_DIR)/route.log >/dev/null 2>&1 && echo "test-rc-fit: the fit stopped on a foreign SPEF as expected"
 
 # Abstract pins
@@ -171,3 +183,31 @@ test-abstract-pins: scripts/abstract_pins.py tests/cases/abstract_pins_bad.lef
 clean-slice:
 	rm -rf $(SLICE_DIR)
 include ci.mk
+
+# Stage margins
+# Each stage's endpoint slacks are compared with the sign-off's of the
+# functional mode at SS. The check fails where an endpoint that fails at
+# sign-off had the stage's margin in hand, and prints the largest losses,
+# the margins' basis. It reads the sign-off's folder of a whole run, or of
+# a run of the timing checks given as SLICE_SIGNOFF or TOP_SIGNOFF.
+SLICE_SIGNOFF ?= build/signoff/nba_slice
+TOP_SIGNOFF ?= build/signoff/nba_top
+MARGIN_STAGES := place cts route
+
+.PHONY: stage-margins test-stage-margin
+stage-margins: scripts/stage_margin.py flow/margins.tcl
+	for stage in $(MARGIN_STAGES); do \
+	  python3 scripts/stage_margin.py $(SLICE_DIR)/$${stage}_endpoints.tsv $(SLICE_SIGNOFF)/timing/func/SS/sta.tsv \
+	    --stage "nba_slice $$stage" --margin $$(sed -n 's/^ *nba_slice {\(.*\)}$$/\1/p' flow/margins.tcl | \
+	    tr ' ' '\n' | grep -A1 -x $$stage | tail -1); \
+	done
+	for stage in $(MARGIN_STAGES); do \
+	  python3 scripts/stage_margin.py $(TOP_DIR)/$${stage}_endpoints.tsv $(TOP_SIGNOFF)/timing/func/SS/sta.tsv \
+	    --stage "nba_top $$stage" --margin $$(sed -n 's/^ *nba_top {\(.*\)}$$/\1/p' flow/margins.tcl | \
+	    tr ' ' '\n' | grep -A1 -x $$stage | tail -1); \
+	done
+
+# The check must fail on an endpoint that failed at sign-off with the margin in hand.
+test-stage-margin: scripts/stage_margin.py
+	! python3 scripts/stage_margin.py tests/cases/stage_margin/cts_endpoints.tsv tests/cases/stage_margin/sta.tsv \
+	  --stage cts --margin 10 >/dev/null 2>&1 && echo "test-stage-margin: the check failed on a missed endpoint as expected"

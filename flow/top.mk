@@ -62,7 +62,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sig
 
 # Top layout stages
 # Each stage reads the database of the one before and writes its own.
-TOP_COMMON := flow/top/setup.tcl flow/common.tcl $(TECH_DIR)/tech.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+TOP_COMMON := flow/top/setup.tcl flow/common.tcl flow/margins.tcl flow/rc/nba_top.tcl $(LAYOUT_HOOKS) $(TECH_DIR)/tech.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 define top_stage
 $(TOP_DIR)/$(1).sig: $(TOP_DIR)/$(2) $(TOP_OWN_VIEWS) FORCE

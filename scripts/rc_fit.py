@@ -1,5 +1,14 @@
 #!/usr/bin/env python3
-"""First fit of the flow's per-layer wire capacitance to a level's extraction."""
+"""Fit of the flow's per-layer wire table to a level's extraction, and its check.
+
+Each layer's capacitance and resistance is set so that the median error of
+the estimate, on the nets over 20 um that have most of their length on that
+layer, is nil; vias keep the table's values. The report gives the error of
+the table that the layout was made with, and of the fitted one. With
+--max-error and --max-gap the script fails when the table in use misses a
+layer by more than that share, or when the route stage's estimate of setup
+WNS lies further than that from the extracted one.
+"""
 
 import argparse
 import os
@@ -11,6 +20,7 @@ import time
 MIN_LENGTH_UM = 20.0
 MIN_MATCHED = 0.95
 CAP_UNITS = {"FF": 1.0, "PF": 1e3, "NF": 1e6}  # SPEF C_UNIT to fF, the library's unit
+R_UNITS = {"OHM": 1.0, "KOHM": 1e3}  # SPEF R_UNIT to ohms
 START = time.time()
 
 # A wiring statement of the NETS section: a wire from one point to the next,
@@ -23,8 +33,10 @@ WIRE = re.compile(rf"(?:\+ (?:ROUTED|FIXED|COVER|NOSHIELD)|NEW) (\S+)(?: TAPER| 
 CONNECTIONS = re.compile(r"^(?:-\s+\S+)?(?:\s*\(\s*\S+\s+\S+(?:\s+\+\s+SYNTHESIZED)?\s*\))*"
                          r"(?:\s*\+\s+(?:USE|NONDEFAULTRULE|SOURCE|WEIGHT|PATTERN|ESTCAP|XTALK|FREQUENCY|ORIGINAL)\s+\S+)*\s*;?$")
 LAYER_RC = re.compile(r"^set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)$")
-VIA_RC = re.compile(r"^set_layer_rc\s+-via\s+\S+\s+-resistance\s+\S+$")
-WNS = re.compile(r"^slack: (global_repaired|routed) setup WNS (\S+) ps", re.M)
+VIA_RC = re.compile(r"^set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)$")
+# A via at the end of a wire: VIA12 joins M1 and M2 through cut V1.
+VIA_NAME = re.compile(r"\) VIA(\d)(\d)\S*\s*;?$")
+WNS = re.compile(r"^slack: (global_repaired|detailed) setup WNS (\S+) ps", re.M)
 
 
 def progress(message):
@@ -45,15 +57,16 @@ def ordered(layers):
 
 
 def read_table(path):
-    layers, vias = {}, []
+    """Per-layer (ohms, fF) per um and per-cut ohms from set_layer_rc lines in kohm and fF."""
+    layers, vias = {}, {}
     for number, line in enumerate(open(path), 1):
-        text, match = line.strip(), LAYER_RC.match(line.strip())
+        text = line.split(";#")[0].strip()
+        layer, via = LAYER_RC.match(text), VIA_RC.match(text)
         try:
-            if match:
-                float(match[2])  # copied as written, but it must be a number
-                layers[match[1]] = (match[2], float(match[3]))
-            elif VIA_RC.match(text):
-                vias.append(text)
+            if layer:
+                layers[layer[1]] = (1e3 * float(layer[2]), float(layer[3]))
+            elif via:
+                vias[via[1]] = 1e3 * float(via[2])
             elif text and not text.startswith(("#", "set_wire_rc ")):
                 raise ValueError
         except ValueError:
@@ -66,7 +79,7 @@ def read_table(path):
 def read_def(path):
     """Routed length in um by net and layer, and the nets under a non-default rule, from the NETS section."""
     nets, lengths, dbu, design, declared, state = {}, None, None, None, None, "head"
-    name, ruled = None, set()
+    name, ruled, clocks, vias = None, set(), set(), {}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             text = line.strip()
@@ -92,6 +105,8 @@ def read_def(path):
                 fail(f"{path}:{number}: statement outside a net: {text[:100]!r}")
             if re.search(r"\+\s+NONDEFAULTRULE\s", text):
                 ruled.add(name)
+            if re.search(r"\+\s+USE\s+CLOCK\b", text):
+                clocks.add(name)
             match = WIRE.match(text)
             if match:
                 layer, x, y, to_x, to_y = match.groups()
@@ -99,6 +114,10 @@ def read_def(path):
                 if to_x:  # a wire, on which '*' repeats the coordinate before it
                     length = abs(int(x if to_x == "*" else to_x) - int(x)) + abs(int(y if to_y == "*" else to_y) - int(y))
                 lengths[layer] = lengths.get(layer, 0) + length
+                cut = VIA_NAME.search(text)
+                if cut:
+                    counts = vias.setdefault(name, {})
+                    counts[f"V{cut[1]}"] = counts.get(f"V{cut[1]}", 0) + 1
             elif not CONNECTIONS.match(text):
                 fail(f"{path}:{number}: unparsed line in NETS: {text[:100]!r}")
             if text.endswith(";"):
@@ -107,19 +126,28 @@ def read_def(path):
         fail(f"{path}: " + ("no NETS section" if state == "head" else "NETS section not closed (truncated?)"))
     if dbu is None or len(nets) != declared:
         fail(f"{path}: {len(nets)} nets read, NETS declares {declared}; DEF units {dbu}")
-    return design, {net: {layer: length / dbu for layer, length in layers.items()} for net, layers in nets.items()}, ruled
+    lengths_um = {net: {layer: length / dbu for layer, length in layers.items()} for net, layers in nets.items()}
+    return design, lengths_um, ruled, clocks, vias
 
 
 def read_spef(path):
-    """Total capacitance in fF by net, with the name map resolved."""
+    """Total capacitance in fF and summed resistance in ohms by net, with the name map resolved."""
     names, caps, unit, current, in_map = {}, {}, None, None, False
+    ohms, r_unit, section = {}, None, None
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             if number % 1000000 == 0:
                 progress(f"SPEF line {number}, {len(caps)} nets")
             if not line.startswith("*"):
+                if current is not None and section == "*RES" and line.strip():
+                    fields = line.split()
+                    if len(fields) != 4 or r_unit is None:
+                        fail(f"{path}:{number}: unreadable resistor, or no R_UNIT before it: {line.strip()!r}")
+                    ohms[current] = ohms.get(current, 0.0) + float(fields[3]) * r_unit
                 continue
             fields = line.split()
+            if current is not None and fields[0] in ("*CONN", "*CAP", "*RES"):
+                section = fields[0]
             if fields[0] in ("*D_NET", "*R_NET"):
                 if current is not None or len(fields) != 3:
                     fail(f"{path}:{number}: {fields[0]} malformed or inside another net: {line.strip()!r}")
@@ -135,7 +163,11 @@ def read_spef(path):
             elif fields[0] == "*END":
                 if current is None:
                     fail(f"{path}:{number}: *END outside a net")
-                current = None
+                current, section = None, None
+            elif fields[0] == "*R_UNIT":
+                if len(fields) != 3 or fields[2].upper() not in R_UNITS:
+                    fail(f"{path}:{number}: unknown R_UNIT {line.strip()!r}")
+                r_unit = float(fields[1]) * R_UNITS[fields[2].upper()]
             elif fields[0] == "*C_UNIT":
                 if len(fields) != 3 or fields[2].upper() not in CAP_UNITS or not re.match(r"^\d+(\.\d*)?$", fields[1]):
                     fail(f"{path}:{number}: unknown C_UNIT {line.strip()!r}")
@@ -150,36 +182,46 @@ def read_spef(path):
         fail(f"{path}: net {current} not closed by *END (truncated?)")
     if not caps:
         fail(f"{path}: no *D_NET")
-    return caps
+    return caps, ohms
 
 
 def read_log(path):
     found = dict(WNS.findall(open(path).read()))  # the last line of each stage
     try:
-        return float(found["global_repaired"]), float(found["routed"])
+        return float(found["global_repaired"]), float(found["detailed"])
     except (KeyError, ValueError) as error:
-        fail(f"{path}: no readable 'slack: global_repaired|routed setup WNS' line ({error})")
+        fail(f"{path}: no readable 'slack: global_repaired|detailed setup WNS' line ({error})")
 
 
-def fit(rows, layers, start):
-    """Non-negative least squares of sum(row[layer] * value[layer]) = 1, by coordinate descent."""
-    gram = {(p, q): sum(row.get(p, 0) * row.get(q, 0) for row in rows) for p in layers for q in layers}
-    target = {p: sum(row.get(p, 0) for row in rows) for p in layers}
-    values = {p: start[p] for p in layers}
-    for sweep in range(10000):
+def fit(nets, own, start, estimate, measured):
+    """Scale each layer's value until the median of estimate over measured on its own nets is one.
+
+    A net's estimate takes every layer it runs on, so the layers are scaled
+    together, a little less than the full step each round, until no value
+    moves by more than a millionth.
+    """
+    values = dict(start)
+    for sweep in range(1000):
         change = 0.0
-        for p in layers:
-            new = max(0.0, (target[p] - sum(gram[p, q] * values[q] for q in layers if q != p)) / gram[p, p])
-            change = max(change, abs(new - values[p]) / max(new, values[p], 1e-12))
-            values[p] = new
-        if change < 1e-10:
+        for layer, members in own.items():
+            if not members or values[layer] <= 0:
+                continue
+            ratio = statistics.median(estimate(nets[net], values) / measured[net] for net in members)
+            new = values[layer] / ratio ** 0.8
+            change = max(change, abs(new / values[layer] - 1))
+            values[layer] = new
+        if change < 1e-6:
             return values
     fail(f"fit did not converge in {sweep + 1} sweeps")
 
 
-def median_error(estimate, caps):
-    errors = [sum(estimate[net].values()) / caps[net] - 1 for net in caps]
-    return f"{100 * statistics.median(errors):+.1f}%" if errors else "-"
+def median_error(nets, values, estimate, measured, members):
+    errors = [estimate(nets[net], values) / measured[net] - 1 for net in members]
+    return 100 * statistics.median(errors) if errors else None
+
+
+def percent(value):
+    return "-" if value is None else f"{value:+.1f}%"
 
 
 def rst_table(header, rows):
@@ -193,30 +235,36 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF with regular wiring in NETS")
     parser.add_argument("spef_file", help="SPEF extracted from the same routing")
-    parser.add_argument("--rc", required=True, help="the flow's set_layer_rc table (kohm and fF per um)")
-    parser.add_argument("--log", required=True, help="route log with the global_repaired and routed slack lines")
+    parser.add_argument("--rc", required=True, help="the set_layer_rc table that the layout was made with (kohm and fF per um)")
+    parser.add_argument("--log", required=True, help="route log with the global_repaired and detailed slack lines of one netlist")
     parser.add_argument("--report", help="write the reStructuredText report here instead of stdout")
-    parser.add_argument("--table", help="write the fitted set_layer_rc lines here")
+    parser.add_argument("--table", help="write the fitted table here")
+    parser.add_argument("--level", default="", help="level named in the fitted table's heading")
+    parser.add_argument("--max-error", type=float, help="fail above this median capacitance error on a layer, in percent")
+    parser.add_argument("--max-gap", type=float, help="fail above this gap between estimated and extracted WNS, in ps")
     args = parser.parse_args()
     for path in (args.def_file, args.spef_file, args.rc, args.log):
         if not os.path.isfile(path):
             fail(f"no file {path}")
 
     # read the inputs
-    table, vias = read_table(args.rc)
+    table, via_ohms = read_table(args.rc)
     global_wns, routed_wns = read_log(args.log)
     progress(f"reading {args.def_file}")
-    design, nets, ruled = read_def(args.def_file)
+    design, nets, ruled, clocks, vias = read_def(args.def_file)
     progress(f"{len(nets)} nets in the DEF; reading {args.spef_file}")
-    caps = read_spef(args.spef_file)
-    progress(f"{len(caps)} nets in the SPEF")
+    caps, ohms = read_spef(args.spef_file)
+    progress(f"{len(caps)} nets in the SPEF, {len(ohms)} with resistors")
     missing = ordered({layer for layers in nets.values() for layer in layers} - set(table))
     if missing:
         fail(f"layers {missing} in {args.def_file} but not in {args.rc}")
+    cuts = ordered({cut for counts in vias.values() for cut in counts} - set(via_ohms))
+    if cuts:
+        fail(f"cut layers {cuts} in {args.def_file} but not in {args.rc}")
 
     # match the long nets
     long_nets = [net for net, layers in nets.items() if sum(layers.values()) > MIN_LENGTH_UM]
-    matched = [net for net in long_nets if caps.get(net, 0) > 0]
+    matched = [net for net in long_nets if caps.get(net, 0) > 0 and ohms.get(net, 0) > 0]
     share = len(matched) / len(long_nets) if long_nets else 0.0
     progress(f"{len(set(nets) & set(caps))} of {len(nets)} DEF nets in the SPEF; "
              f"{len(matched)} of {len(long_nets)} over {MIN_LENGTH_UM:g} um matched ({100 * share:.1f}%)")
@@ -226,58 +274,117 @@ def main():
         unmatched = [net for net in long_nets if caps.get(net, 0) <= 0][:3]
         fail(f"only {100 * share:.1f}% of the nets over {MIN_LENGTH_UM:g} um matched (want {100 * MIN_MATCHED:g}%), e.g. {unmatched}")
 
-    # fit on relative error, each net weighted alike
-    used = ordered({layer for net in matched for layer, length in nets[net].items() if length > 0})
-    rows = [{layer: length / caps[net] for layer, length in nets[net].items()} for net in matched]
-    start = {layer: values[1] for layer, values in table.items()}
-    fitted = {**start, **fit(rows, used, start)}
+    # the two estimates: wire capacitance, and wire plus via resistance
+    def cap_of(layers, values):
+        return sum(length * values[layer] for layer, length in layers.items())
+
+    fixed_ohms = {net: sum(count * via_ohms[cut] for cut, count in vias.get(net, {}).items()) for net in matched}
+
+    def ohms_of(net):
+        return lambda layers, values: sum(length * values[layer] for layer, length in layers.items()) + fixed_ohms[net]
+
+    # each layer is judged and fitted on the nets with most of their length on it
+    own = {layer: [net for net in matched if max(nets[net], key=nets[net].get) == layer] for layer in ordered(table)}
+    used = [layer for layer in own if own[layer]]
+    start_c = {layer: values[1] for layer, values in table.items()}
+    start_r = {layer: values[0] for layer, values in table.items()}
+    fitted_c = fit(nets, {layer: own[layer] for layer in used}, start_c, cap_of, caps)
+    # resistance: the estimate of each net carries its own vias
+    per_net = {net: (nets[net], net) for net in matched}
+    fitted_r = fit(per_net, {layer: own[layer] for layer in used}, start_r,
+                   lambda entry, values: ohms_of(entry[1])(entry[0], values), ohms)
     progress(f"fitted {len(used)} layers on {len(matched)} nets")
 
-    # judge each layer on the nets that have most of their length on it
-    before, after = ({net: {layer: length * values[layer] for layer, length in nets[net].items()} for net in matched}
-                     for values in (start, fitted))
-    body = []
+    def r_error(values, members):
+        return median_error(per_net, values, lambda entry, v: ohms_of(entry[1])(entry[0], v), ohms, members)
+
+    body, misses = [], []
     for layer in ordered(table):
-        own = {net: caps[net] for net in matched if max(nets[net], key=nets[net].get) == layer}
-        body.append([layer, len(own), f"{start[layer]:.4g}", median_error(before, own),
-                     f"{fitted[layer]:.4g}" if layer in used else "not fitted", median_error(after, own)])
-    every = {net: caps[net] for net in matched}
-    body.append(["all", len(matched), "", median_error(before, every), "", median_error(after, every)])
-    if not -50 < float(body[-1][3][:-1]) < 100:
-        fail(f"the table's estimate is {body[-1][3]} off the extraction: are both in the units this script expects (fF/um, SPEF C_UNIT)?")
-    # the nets that the router spaces by a non-default rule (the clock tree's)
-    by_rule = []
-    for label, keep in (("default", lambda net: net not in ruled), ("non-default", lambda net: net in ruled)):
-        own = {net: caps[net] for net in matched if keep(net)}
-        by_rule.append([label, len(own), median_error(before, own), median_error(after, own)])
+        members = own[layer]
+        before = median_error(nets, start_c, cap_of, caps, members)
+        if before is not None and args.max_error is not None and abs(before) > args.max_error:
+            misses.append(f"{layer} capacitance {before:+.1f}% on {len(members)} nets, limit {args.max_error:g}%")
+        body.append([layer, len(members), f"{start_c[layer]:.4g}", percent(before),
+                     f"{fitted_c[layer]:.4g}" if members else "not fitted",
+                     percent(median_error(nets, fitted_c, cap_of, caps, members)),
+                     f"{start_r[layer]:.4g}", percent(r_error(start_r, members)),
+                     f"{fitted_r[layer]:.4g}" if members else "not fitted", percent(r_error(fitted_r, members))])
+    body.append(["all", len(matched), "", percent(median_error(nets, start_c, cap_of, caps, matched)), "",
+                 percent(median_error(nets, fitted_c, cap_of, caps, matched)), "",
+                 percent(r_error(start_r, matched)), "", percent(r_error(fitted_r, matched))])
+    overall = median_error(nets, start_c, cap_of, caps, matched)
+    if not -50 < overall < 100:
+        fail(f"the table's estimate is {overall:+.1f}% off the extraction: are both in the units this script expects (fF/um, SPEF C_UNIT)?")
+
+    # the same nets by use and by routing rule
+    by_kind = []
+    for label, keep in (("signal", lambda net: net not in clocks), ("clock", lambda net: net in clocks),
+                        ("default rule", lambda net: net not in ruled), ("non-default rule", lambda net: net in ruled)):
+        members = [net for net in matched if keep(net)]
+        by_kind.append([label, len(members), percent(median_error(nets, start_c, cap_of, caps, members)),
+                        percent(median_error(nets, fitted_c, cap_of, caps, members)),
+                        percent(r_error(start_r, members)), percent(r_error(fitted_r, members))])
+    gap = routed_wns - global_wns
+    if args.max_gap is not None and abs(gap) > args.max_gap:
+        misses.append(f"global-route WNS {global_wns:+.1f} ps against {routed_wns:+.1f} ps extracted, "
+                      f"{abs(gap):.1f} ps apart, limit {args.max_gap:g} ps")
+
     title = f"RC fit of {design}"
     report = [title, "=" * len(title), "",
               f"{len(matched)} of {len(long_nets)} nets over {MIN_LENGTH_UM:g} um matched ({100 * share:.1f}%) between "
-              f"``{args.def_file}`` and ``{args.spef_file}``, table ``{args.rc}``. Capacitance in fF/um; error is the "
-              "median of estimate over extracted minus one, on the nets with most of their length on the layer.", "",
-              rst_table(["Layer", "Nets", "Table C", "Error", "Fitted C", "Error after"], body), "",
-              "The same nets by routing rule; a non-default rule widens the spacing, which the table does not know.", "",
-              rst_table(["Rule", "Nets", "Error", "Error after"], by_rule), "",
+              f"``{args.def_file}`` and ``{args.spef_file}``, table ``{args.rc}``. Capacitance in fF/um and "
+              "resistance in ohm/um; error is the median of estimate over extracted minus one, on the nets with "
+              "most of their length on the layer. Resistance counts the table's vias, and the extraction's "
+              "resistors are summed.", "",
+              rst_table(["Layer", "Nets", "Table C", "Error", "Fitted C", "Error after",
+                         "Table R", "R error", "Fitted R", "R error after"], body), "",
+              "The same nets by use and by routing rule; a non-default rule widens the spacing, which the table does not know.", "",
+              rst_table(["Nets", "Count", "C error", "C error after", "R error", "R error after"], by_kind), "",
               rst_table([f"Setup WNS in ``{args.log}``", "ps"],
-                        [["global route, repaired", f"{global_wns:+.1f}"], ["routed, extracted", f"{routed_wns:+.1f}"],
-                         ["routed minus global (above 0: estimate pessimistic)", f"{routed_wns - global_wns:+.1f}"]])]
+                        [["global route, repaired", f"{global_wns:+.1f}"], ["detailed route, extracted", f"{routed_wns:+.1f}"],
+                         ["extracted minus estimated (above 0: estimate pessimistic)", f"{gap:+.1f}"]]), ""]
+    if args.max_error is not None or args.max_gap is not None:
+        report += ["Verdict: " + ("FAIL, " + "; ".join(misses) if misses else
+                   f"PASS, every layer within {args.max_error:g}% and the estimate within {args.max_gap:g} ps"), ""]
     if args.report:
         with open(args.report, "w") as output:
-            output.write("\n".join(report) + "\n")
+            output.write("\n".join(report))
         progress(f"wrote {args.report}")
-    else:
-        print("\n".join(report))
+    print("\n".join(report))
 
-    # the fitted table, with resistance and vias as they were
+    # the fitted table; vias as they were
     if args.table:
+        signal = [net for net in matched if net not in clocks]
+        clock = [net for net in matched if net in clocks]
+
+        def mean(values, members):
+            total = sum(nets[net].get(layer, 0) for net in members for layer in used)
+            if total == 0:
+                return None
+            return sum(nets[net].get(layer, 0) * values[layer] for net in members for layer in used) / total
+
         with open(args.table, "w") as output:
-            output.write(f"# Generated by scripts/rc_fit.py from {args.def_file}, {args.spef_file} and {args.rc}\n"
-                         f"# Capacitance fitted on {len(matched)} nets over {MIN_LENGTH_UM:g} um; resistance and vias as in {args.rc}\n")
+            level = args.level or design
+            output.write(f"# Wire table of {level}\n"
+                         f"# Generated by scripts/rc_fit.py (make rc-table-{level.split('_')[-1]}); do not edit. "
+                         f"Fitted on {len(matched)} nets over {MIN_LENGTH_UM:g} um of the routed {level.split('_')[-1]} "
+                         "against its extraction,\n"
+                         "# so that per layer the median error on the nets that run mostly there is nil.\n"
+                         "# Placement estimates take the wire's mean over the layers, weighted by routed length.\n")
             for layer in ordered(table):
-                note = "" if layer in used else "  ;# not fitted, no length"
-                output.write(f"set_layer_rc -layer {layer} -resistance {table[layer][0]} -capacitance {fitted[layer]:.5E}{note}\n")
-            output.write("".join(f"{line}\n" for line in vias))
+                note = "" if own[layer] else "  ;# not fitted, no nets"
+                output.write(f"set_layer_rc -layer {layer} -resistance {fitted_r[layer] / 1e3:.5E} "
+                             f"-capacitance {fitted_c[layer]:.5E}{note}\n")
+            for cut in ordered(via_ohms):
+                output.write(f"set_layer_rc -via {cut} -resistance {via_ohms[cut] / 1e3:.5E}\n")
+            for label, members in (("signal", signal), ("clock", clock or signal)):
+                resistance, capacitance = mean(fitted_r, members), mean(fitted_c, members)
+                output.write(f"set_wire_rc -{label} -resistance {resistance / 1e3:.5E} -capacitance {capacitance:.5E}\n")
         progress(f"wrote {args.table}")
+    if misses:
+        for miss in misses:
+            print(f"rc_fit: MISS {miss}", file=sys.stderr)
+        return 1
     return 0
 
 

@@ -10,7 +10,7 @@ read_constraints 1
 # builder takes them as sinks of the register tree, within a few ps of
 # the registers' latency, whereas hanging them on leaf nets afterwards
 # left long leaf wires and 170 ps of skew.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 25
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew 25 -apply_ndr none
 
 # Time with the tree
 estimate_parasitics -placement
@@ -22,7 +22,7 @@ report_slack tree
 # Repair setup, then hold
 # Hold is repaired with 6 ps in hand, because the slice reads worse in the
 # top's flat timing than alone. The hold cells are freed for it alone.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [stage_margin cts]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $hold_cells
@@ -32,13 +32,14 @@ report_area repaired
 # Repair moves clock sinks and resizes tree cells, so the tree is evened
 # out once more against the same skew bound.
 detailed_placement
-repair_clock_tree -max_skew 25
+even_clock_tree -max_skew 25
 detailed_placement
 check_placement -verbose
 
 # Report
 estimate_parasitics -placement
 report_slack cts
+write_endpoint_slacks $result_dir/cts_endpoints.tsv
 gate_slack cts
 report_area cts
 report_clock_skew

@@ -19,7 +19,7 @@ check_power_grid -net VSS
 save_stage final
 write_def $result_dir/final.def
 write_verilog $result_dir/final.v
-write_gds -tech $klayout_tech -cells $cell_gds -allow_empty {fakeram.*} $result_dir/final.gds
+write_layout_gds -tech $klayout_tech -cells $cell_gds -allow_empty {fakeram.*} $result_dir/final.gds
 
 # Write the abstract
 # Shapes within 2 um of the edge stay as drawn and the interior is closed.
@@ -35,13 +35,20 @@ write_abstract_lef -bloat_factor 0 -edge_detail 2 $result_dir/${design}_written.
 # Metal that overlaps a pin and ends inside the 2 um band joins the pin.
 exec python3 scripts/abstract_pins.py $result_dir/${design}_written.lef $result_dir/$design.lef 2 >@ stdout
 
+# Time on the global route's estimate, for the comparison with extraction
+estimate_parasitics -global_routing
+time_with_tree
+report_slack global_repaired
+
 # Extract and time
 # The timer takes the extracted wires by SPEF. Timing uses the committed
 # constraints as they are, with the scan enable held.
 extract_for_timing $result_dir/final.spef
 time_with_tree
 check_constraints
+report_slack routed
 report_slack final
+write_endpoint_slacks $result_dir/final_endpoints.tsv
 gate_slack final
 report_area final
 report_clock_skew

@@ -41,7 +41,7 @@ repair_design -case_ports
 report_area repaired
 
 # Repair setup
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [stage_margin place]
 report_area timed
 
 # Legalize
@@ -52,12 +52,13 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_slack placed
+write_endpoint_slacks $result_dir/place_endpoints.tsv
 gate_slack place
 report_area placed
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input_pins fanout} \
   > $result_dir/place_paths.txt
 report_checks -path_delay min -group_path_count 5 > $result_dir/place_hold.txt
-report_failing_paths -format tsv -max_count 200 -file $result_dir/place_failing.tsv
+write_failing_paths $result_dir/place_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $result_dir/place_electrical.txt
 report_cell_usage > $result_dir/place_cells.txt
 

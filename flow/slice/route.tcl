@@ -21,9 +21,7 @@ report_slack global
 # -case_ports alone. Placement buffers it, but the estimates there are
 # short of the routed wires.
 repair_design -case_ports
-# Setup is repaired with 5 ps in hand, because the final extraction read
-# 2.6 ps worse than the routed estimate and missed by 1.6 ps.
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [stage_margin route]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 6
 set_dont_use $hold_cells
@@ -31,12 +29,28 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# Repair setup again on the rerouted nets
+# Hold buffers and the incremental routes take a few ps from the paths that
+# the first pass left at the margin.
+repair_timing -setup -setup_margin [stage_margin route]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_slack global_repaired
 report_area global_repaired
+write_endpoint_slacks $result_dir/route_endpoints.tsv
+gate_slack route
 
 # Route in detail
 detailed_route -output_drc $result_dir/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers 1] -verbose 1
+
+# Time the same netlist on extracted wires, against the global estimate
+extract_for_timing $result_dir/route_detailed.spef
+time_with_tree 1
+report_slack detailed
 
 # Repair on extracted wires
 # Routed clock wires differ from their estimate, which spreads the tree,
@@ -46,15 +60,17 @@ detailed_route -output_drc $result_dir/route_drc.rpt -bottom_routing_layer [lind
 set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]]
 set extract_args [list -ext_model_file $rcx_rules -exact]
 set_cut_resistance
-repair_clock_tree -max_skew 25 -extract_args $extract_args -route_args $route_args
+even_clock_tree -max_skew 25 -extract_args $extract_args -route_args $route_args
 unset_dont_use $hold_cells
-repair_routed_timing -hold_margin 6 -extract_args $extract_args -route_args $route_args
+repair_on_extraction -setup_margin [stage_margin routed_repair] -hold_margin 6 -extract_args $extract_args -route_args $route_args
 set_dont_use $hold_cells
+
+# Check routing, and slack on the sign-off's extraction
+gate_routing
+extract_for_timing $result_dir/route.spef
+time_with_tree 1
 report_slack routed
 report_area routed
-
-# Check routing and slack
-gate_routing
-gate_slack route
+gate_slack routed
 
 save_stage route

@@ -34,13 +34,14 @@ detailed_placement
 
 # Repair setup before the tree
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin [stage_margin place]
 detailed_placement
 check_placement
 
 # Report at the slow corner
 estimate_parasitics -placement
 report_setup place
+write_endpoint_slacks $build/place_endpoints.tsv
 report_checks -path_delay max -group_path_count 5 -format end > $build/place_ends.txt
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} > $build/place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place_drv.txt

@@ -16,7 +16,9 @@ if {[info exists corners_used] && "ff" in $corners_used} {
   }
   read_liberty -corner ss $::env(SLICE_LIB)
   read_liberty -corner ff [string map {_slow.lib _fast.lib} $::env(SLICE_LIB)]
+  set ::session_corners {ss ff}
 } else {
+  set ::session_corners {ss}
   foreach lib $cell_libs(ss) {
     read_liberty $lib
   }
