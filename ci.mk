@@ -36,7 +36,7 @@ ci-checks: ci-flow
 	  --settings flow/top/*.tcl --chains 8
 	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
 	python3 scripts/vt_share.py $(TOP_DIR)/placed.def
-	$(MAKE) scan-slice-check four-state-check test-abstract-pins
+	$(MAKE) scan-slice-check four-state-check test-abstract-pins test-memory-check
 	$(MAKE) scan-top-check four-state-netlist-check
 
 # Routed levels against their RTL
@@ -50,14 +50,26 @@ ci-equiv: ci-flow ci-early ci-checks
 # Whole sign-off of every level, outside CI
 # Each level is rebuilt to GDS and judged whole, the slice first, because
 # the top is judged with the slice's views and needs its run to pass.
-.PHONY: signoff
+# The top's run needs about 57 GB of memory and swap, so the machine is
+# checked before any work starts and again before that run.
+TOP_SIGNOFF_GB := 57
+MEMORY_CHECK = python3 scripts/check_memory.py --need-gb $(TOP_SIGNOFF_GB) --run "the top's whole sign-off run"
+
+.PHONY: signoff test-memory-check
 signoff:
+	$(MEMORY_CHECK)
 	$(MAKE) final-slice views-slice
 	$(SIGNOFF) run signoff/nba_slice.toml
 	$(MAKE) equiv-slice scan-slice-check four-state-check
 	$(MAKE) final-top
 	$(MAKE) equiv-top scan-top-check four-state-netlist-check flat-timing clock-report rc-fit-top
+	$(MEMORY_CHECK)
 	$(SIGNOFF) run signoff/nba_top.toml -j 12
+
+# The check must stop on a machine without swap.
+test-memory-check:
+	! $(MEMORY_CHECK) --meminfo tests/cases/memory/meminfo_small >/dev/null 2>&1 && \
+	  echo "test-memory-check: the check stopped on a machine without swap as expected"
 
 # Pictures for the documents
 # The committed pictures in doc/images are made here from the flow's own.
