@@ -11,11 +11,13 @@
 # written beside. Every figure is in ps, at the one corner of the session.
 
 # Arrival at a macro's clock pin, midway between early and late
-proc clock_arrival_at_pin {pin clock_name} {
+# A session with several corners names the one to read.
+proc clock_arrival_at_pin {pin clock_name {scene {}}} {
   set clock [lindex [get_clocks $clock_name] 0]
   set head "($clock_name ^) r "
   set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
-  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set scene_args [expr {$scene eq {} ? {} : [list -scene $scene]}]
+  with_output_to_variable text [list report_arrival -digits 6 {*}$scene_args $pin]
   set at [string first $head $text]
   if {$at < 0} {
     return {}

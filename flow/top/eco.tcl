@@ -22,7 +22,7 @@ set_dont_use $dont_use
 # keeps the test enables of the clock gates under the 320 ps slew limit at
 # sign-off, where they came within 2 ps of it.
 # The router stops after the route stage's eight rounds.
-set eco_setup_margin 20
+set eco_setup_margin [stage_margin routed_repair]
 set eco_hold_margin 2
 set eco_extract_args [list -ext_model_file $rcx_rules]
 set eco_design_args {-slew_margin 25 -cap_margin 20}
@@ -33,12 +33,7 @@ set eco_route_args {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_i
 # from the wires that are loaded when the constraints are read. Read on the
 # route's estimates, it came about 20 ps early, and row inputs that met by
 # 1.5 ps here missed by 18.8 ps at sign-off.
-set_cut_resistance
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco_start.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_start.spef
-}
+extract_for_timing $build/eco_start.spef
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
@@ -50,17 +45,14 @@ set_propagated_clock [all_clocks]
 set core_mean [at_mean_arrival core_clk]
 set_input_delay {*}$core_mean -max 315 [get_ports {row_valid* row_last* row_data*}]
 set_input_delay {*}$core_mean -max 280 [get_ports {ingress_valid ingress_data* ingress_user egress_ready}]
+set_cut_resistance
 source $::env(ECO_HOOK)
 
 # Check the route again
 gate_routing
 
 # Report on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco.spef
-}
+extract_for_timing $build/eco.spef
 foreach corner {ss ff} {
   puts "eco: setup and hold at $corner"
   report_checks -path_delay min_max -corner $corner -format slack_only -digits 1

@@ -25,15 +25,12 @@ write_verilog $build/final.v
 
 # Report the global-route estimate beside extraction
 estimate_parasitics -global_routing
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
 puts [format "slack: global_repaired setup WNS %.1f ps" [sta::worst_slack -max]]
 
 # Extract and report at both corners
-set_cut_resistance
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/final.spef
-}
+extract_for_timing $build/final.spef
 
 # Read the constraints again, so that port budgets count from the mean
 # clock arrival on the extracted wires, as at sign-off
@@ -45,5 +42,6 @@ foreach corner {ss ff} {
   report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
 }
 report_setup final
+write_endpoint_slacks $build/final_endpoints.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_drv.txt
 gate_slack final

@@ -19,12 +19,36 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/route_congestion.rpt
 
 # Repair on routed estimates
+# Port budgets count from the mean clock arrival, so the constraints are
+# read again once the routed estimate has moved it.
 estimate_parasitics -global_routing
-repair_timing -setup
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin [stage_margin route]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/route_congestion.rpt
+
+# Repair setup again on the new routes
+# Hold buffers and the rerouted nets take a few ps from the paths that the
+# first pass left at the margin.
+estimate_parasitics -global_routing
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin [stage_margin route]
+detailed_placement
+check_placement
+global_route -congestion_report_file $build/route_congestion.rpt
+
+# Judge the repair on the new global routes, at the stage's margin
+estimate_parasitics -global_routing
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+report_setup global_repaired
+puts [format "slack: global_repaired setup WNS %.1f ps" [sta::worst_slack -max]]
+write_endpoint_slacks $build/route_endpoints.tsv
+gate_slack route
 
 # Route in detail
 # The router counts the outside of the notch as an obstruction, so the
@@ -38,14 +62,18 @@ detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_ro
 write_db $build/route_unchecked.odb
 gate_routing
 
-# Report on routed estimates
-estimate_parasitics -global_routing
+# Report on the sign-off's extraction; the eco stage repairs what misses
+# The netlist is the one that the global estimate timed, so the two
+# compare the wire models alone.
+extract_for_timing $build/route.spef
+read_checked_sdc $sdc_file
+set_propagated_clock [all_clocks]
+puts [format "slack: detailed setup WNS %.1f ps" [sta::worst_slack -max]]
 foreach corner {ss ff} {
   puts "route: setup and hold at $corner"
   report_checks -path_delay min_max -corner $corner -format slack_only -digits 1
 }
 report_setup route
-gate_slack route
 
 # Save
 write_db $build/route.odb
