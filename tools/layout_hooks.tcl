@@ -29,3 +29,9 @@ proc write_failing_paths {file} {
 proc write_layout_gds {args} {
   write_gds {*}$args
 }
+
+# Repair slew and load, also on nets that case analysis holds constant,
+# such as the test enables
+proc repair_design_held {args} {
+  repair_design -case_ports {*}$args
+}
