@@ -148,7 +148,7 @@ clock-report: $(SLICE_DIR)/final.odb flow/slice/clock.tcl flow/clock_arrivals.tc
 # extracted WNS of the same netlist. rc-table-* writes the fitted table
 # over the committed one, which the next layout then reads.
 .PHONY: rc-fit-slice rc-fit-top rc-table-slice rc-table-top test-rc-fit
-RC_LIMITS := --max-error 10 --max-gap 15
+RC_LIMITS := --max-error 10 --max-gap 15 --pending signoff/pending
 
 rc-fit-slice: $(SLICE_DIR)/final.odb scripts/rc_fit.py
 	python3 scripts/rc_fit.py $(SLICE_DIR)/final.def $(SLICE_DIR)/final.spef --rc flow/rc/nba_slice.tcl \

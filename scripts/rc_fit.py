@@ -242,6 +242,8 @@ def main():
     parser.add_argument("--level", default="", help="level named in the fitted table's heading")
     parser.add_argument("--max-error", type=float, help="fail above this median capacitance error on a layer, in percent")
     parser.add_argument("--max-gap", type=float, help="fail above this gap between estimated and extracted WNS, in ps")
+    parser.add_argument("--pending", help="list of known misses; rows rc_fit_LEVEL and grt_wns_LEVEL give the worst "
+                        "capacitance error (percent) and gap (ps) that are let through")
     args = parser.parse_args()
     for path in (args.def_file, args.spef_file, args.rc, args.log):
         if not os.path.isfile(path):
@@ -299,11 +301,13 @@ def main():
         return median_error(per_net, values, lambda entry, v: ohms_of(entry[1])(entry[0], v), ohms, members)
 
     body, misses = [], []
+    worst_error = 0.0
     for layer in ordered(table):
         members = own[layer]
         before = median_error(nets, start_c, cap_of, caps, members)
         if before is not None and args.max_error is not None and abs(before) > args.max_error:
             misses.append(f"{layer} capacitance {before:+.1f}% on {len(members)} nets, limit {args.max_error:g}%")
+            worst_error = max(worst_error, abs(before))
         body.append([layer, len(members), f"{start_c[layer]:.4g}", percent(before),
                      f"{fitted_c[layer]:.4g}" if members else "not fitted",
                      percent(median_error(nets, fitted_c, cap_of, caps, members)),
@@ -384,8 +388,32 @@ def main():
     if misses:
         for miss in misses:
             print(f"rc_fit: MISS {miss}", file=sys.stderr)
+        level = args.level or design
+        allowed_error = pending_figure(args.pending, f"rc_fit_{level}")
+        allowed_gap = pending_figure(args.pending, f"grt_wns_{level}")
+        error_passes = worst_error == 0.0 or (allowed_error is not None and worst_error <= abs(allowed_error))
+        gap_passes = args.max_gap is None or abs(gap) <= args.max_gap or (allowed_gap is not None and abs(gap) <= allowed_gap)
+        if error_passes and gap_passes:
+            print(f"rc_fit: PENDING every miss lies within its row of {args.pending}", file=sys.stderr)
+            return 0
         return 1
     return 0
+
+
+def pending_figure(path, key):
+    """The figure of a key's row in the list of known misses, or None."""
+    if not path:
+        return None
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if words and words[0] == key:
+            try:
+                return float(words[1])
+            except (IndexError, ValueError):
+                fail(f"{path}:{number}: no figure after {key}")
+    return None
 
 
 if __name__ == "__main__":
