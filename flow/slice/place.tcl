@@ -34,10 +34,10 @@ check_constraints
 
 # Repair slew, load and fanout
 # The scan enable is timed from here on, so its tree is built for speed.
-# Test mode stays held by case analysis and needs -case_ports for its
-# buffers.
+# Test mode stays held by case analysis, so its buffers need the repair
+# that also covers held nets.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_held
 report_area repaired
 
 # Repair setup

@@ -17,10 +17,10 @@ time_with_tree 1
 report_slack global
 
 # Repair on global routes
-# Test mode is held by case analysis, so its tree is repaired by
-# -case_ports alone. Placement buffers it, but the estimates there are
+# Test mode is held by case analysis, so its tree is repaired only by the
+# repair that also covers held nets. Placement buffers it, but the estimates there are
 # short of the routed wires.
-repair_design -case_ports
+repair_design_held
 repair_timing -setup -setup_margin [stage_margin route]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 6
