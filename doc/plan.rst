@@ -333,9 +333,57 @@ synchronously and need clock edges while in reset. In shift mode ``test_mode``
 and ``scan_en`` are high, every clock gate passes the clock through its test
 enable, and ``cfg_clk`` equals ``scan_clk``.
 
-The core clock enters at the centre of the notch ceiling. The top's tree is
-balanced to the latency in the slice's Liberty view, and flat timing across both
-levels checks the result.
+Clock trees
+~~~~~~~~~~~
+
+The core clock enters at the notch ceiling. The top's tree follows the data
+flow, and ``flow/top/cts.tcl`` builds it from queries of the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Structure
+   * - Root
+     - one buffer above the ``core_clk`` pin at the notch ceiling
+   * - Trunk
+     - along the strip at y = 88 um: one branch for each half, one for each
+       pair of slices, and a tap at y = 106 um under each slice's clock
+       pin, with a repeater about every 40 um
+   * - Columns
+     - each tap drives its slice's pin and a column head for the top's
+       sinks nearest that slice (ring stop, port stage, distribution,
+       collector, ingress and egress groups, register block); below the
+       head one root drives the column's clock gates and one its free
+       registers
+   * - Local trees
+     - made by the tree builder below the column roots and behind every
+       clock gate, the ``cfg_clk`` gate included
+   * - Balance
+     - buffers hold the free registers back to the gated ones, and each
+       column back to its slice's registers, which sit the slice's own
+       latency (about 355 ps at SS) behind its pin
+
+The trunk is repeated because its delay would otherwise be mostly wire,
+which the fast corner hardly shortens. The local trees and the slice's
+own tree are mostly cells, so an unrepeated trunk that was balanced at SS
+left the slices about 100 ps late at FF and broke hold on the row inputs.
+The top's sinks share the trunk with their slice, because the timing
+derate of 5% falls on the uncommon part of a path's clock. A separate
+tree for the top's sinks, balanced against the trunk by a chain of
+buffers at the port, had the whole insertion uncommon and ended 25 ps
+short on the same inputs. The attempts and their figures are in
+``runs/top-clock-tree.rst``.
+
+The slice's tree takes about 360 to 385 ps at SS over its 8,143 registers.
+Its depth is set by the gated branches. Each engine's clock gate drives
+about 1,250 registers, which need three buffer levels below the gate, and
+the gate sits five levels below the root. The tree builder, held to 25 ps
+of skew, pads the free registers to the same depth (nine levels of LVT
+buffers at 30 to 60 ps each). A shorter tree would need smaller gated
+groups, such as one gate for each half of an engine, or faster clock
+buffers. Neither was tried, because either changes the frozen slice, and
+the top balances against whatever latency the slice has.
 
 Resets
 ------
@@ -464,46 +512,70 @@ height then follows from the area (27,228 / 104.112 = 261.5 um, rounded up to
 
 The first synthesis corrected these sizes. The slice came to 39,480 cells and
 5,661 um2, plus 593 um2 for the scan twins, and clock tree, repair and hold
-buffers added 13 to 18% more. The floorplan stage now sizes the outline from
-the netlist with 15% growth, which gives 104.112 x 287.28 um (1,064 rows); the
-routed slice sits at 62.2% utilization. The top follows: its height is 6/5 of
-the strip band, the slice and the row-pin band, 404.46 um, so the outline is
-935.28 x 404.46 um (2.31 to 1) with a notch of 233.712 x 67.5 um at x = 350.784
-um, and the slices stand at y = 112.86 um.
-
-Top outline, slice row and notch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+buffers added 13 to 18% more. The outline was then frozen with the RTL, and
+the floorplan stage states it as fixed numbers. It was derived once from the
+frozen netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-     - Basis
+   * - Cells after growth
+     - (5,661 + 593) x 1.15 = 7,192 um2
+   * - Core at 63% utilization, taps at one site in 200
+     - (7,192 + 11,453) / (0.63 - 0.005) = 29,832 um2
+   * - Height on the 104.112 um width
+     - 286.54 um, rounded up to 531 row pairs of 0.54 um = 286.740 um
+   * - Slice outline
+     - 104.112 x 286.740 um = 29,853.1 um2 (1,062 rows), against the goal
+       of 29,860 um2
+
+The stage still reports the area that the netlist would ask with the same
+growth, and stops if the macro stacks no longer fit the height. The routed
+slice sits at about 62% utilization.
+
+Top outline, slice row and notch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's outline is frozen with the RTL too. Its numbers follow from the
+slice's outline and are stated in the floorplan stage, which stops if the
+slice's view differs from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
    * - Slice pitch
      - 115.776 um (268 x 0.432 um)
-     - derived
    * - Channel between slices
      - 115.776 - 104.112 = 11.664 um (27 x 0.432 um), within the 12 um limit
-     - derived
-   * - Slice positions
-     - x = 10.368 + 115.776 p for p = 0 to 7, y = 107.4 to 369.4 um
-     - estimate
    * - Row of slices
      - 7 x 115.776 + 104.112 = 914.544 um
-     - estimate
-   * - Top outline
-     - 914.544 + 2 x 10.368 = 935.28 um wide, 2/5 of that is 374.112 um tall
-     - estimate
+   * - Die width
+     - 914.544 + 2 x 10.368 = 935.28 um
+   * - Die height
+     - 6/5 of the strip band (45.36 um), the slice (286.740 um) and the row
+       pin band (4.86 um), 404.352 um, rounded up to 749 row pairs = 404.46 um
    * - Notch
-     - 935.28 / 4 = 233.82 um by 374.112 / 6 = 62.35 um, x = 350.73 to 584.55 um
-     - estimate
-   * - Strip
-     - y = 0 to 107.4 um, a 45 um band above the notch
-     - estimate
+     - a quarter of the width and a sixth of the height, on the grid:
+       233.712 x 67.5 um at x = 350.784 um
+   * - Slices
+     - x = 10.368 + 115.776 p for p = 0 to 7, y = 112.86 to 399.6 um
+   * - Outline area
+     - 935.28 x 404.46 = 378,283 um2, against the goal of 378,300 um2
+
+The outline is 2.31 to 1 where the requirement asks about 5:2. At 5:2 the
+die would be 374.1 um tall. The slice and the row pin band take 291.6 um of
+that, which leaves 82.5 um for the notch and the strip band above it. A
+notch of a sixth of the height (62.4 um) then leaves a band of 20 um, where
+about 1,100 east-west wires (ring hops, distribution and collector) need the
+45.36 um band, so the height follows from the slice and the band, and the
+ratio from the height.
 
 The 10.368 um margins (24 x 0.432 um) keep the outline a multiple of 0.432 um
-(2165 x 0.432 um). Above the slices 4.7 um are left for the row-burst pins. The
+(2165 x 0.432 um). Above the slices 4.86 um are left for the row-burst pins. The
 notch spans slice 3 (x = 357.696 to 461.808 um) and slice 4 (x = 473.472 to
 577.584 um) with about 7 um to spare on each side. About 1,100 wires cross the
 45 um band above the notch (ring hops, distribution and collector), against 937
@@ -511,7 +583,7 @@ M4 tracks and 703 M6 tracks, 1,640 in all.
 
 Each slice has about 132 row-burst pins (128 data bits, valid, last, credit and
 open), so the north edge carries about 1,060 of them. The notch walls carry about
-260 pins each, on 62 um of wall with about 1,300 M4 tracks, and the ceiling
+260 pins each, on 67.5 um of wall with about 1,300 M4 tracks, and the ceiling
 carries the 107 AXI4-Lite pins with the clock and ``cfg_phase``.
 
 Latency and throughput
@@ -640,44 +712,137 @@ about 330 ps at SS, which is why the port stage sits below each slice.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage repairs to a margin that covers the error of its own estimate, as
-measured on this block (runs slice-signoff-5, top-route-3 and
-top-signoff-2).
+Each stage repairs setup to a fixed margin at each level, and its slack
+gate asks the same figure (``flow/margins.tcl``). The margin covers what
+the later stages lose on the endpoints that end near the limit.
+``scripts/stage_margin.py`` (``make stage-margins``) measures that loss:
+it compares each endpoint's setup slack after a stage with its slack at
+sign-off, fails when an endpoint that fails at sign-off had the margin in
+hand after the stage, and prints the largest loss over all endpoints and
+over those within 35 ps of the limit at sign-off. The figures below come
+from runs slice-closure-1 and top-closure-1 against the sign-off's timing
+checks on the same layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin
+     - Loss to sign-off, endpoints within 35 ps: median, 99th percentile
      - Basis
    * - synthesis
      - 5% late derate on every cell
-     - the placed slice came within 5% of the period, as required
-   * - placement, clock tree
-     - setup 0 ps, hold 6 ps in the slice and 5 ps at the top
-     - repair after the tree sees the real clock arrivals
-   * - global route, slice
-     - setup 5 ps
-     - extracted WNS came out 11.1 ps above the repaired global-route WNS,
-       and the wire table reads 7.5% low against extraction
-   * - global route, top
-     - none
-     - the global-route estimate was 64.4 ps pessimistic, though the table
-       reads 11.9% low against extraction; it puts the clock tree about
-       15% late, because the tree's double-spaced nets get the table's
-       capacitance (run top-grt-estimate)
-   * - top, on the extracted route (eco stage)
-     - setup 20 ps, core inputs 25 ps, hold 5 ps, slew 25%, load 20%
-     - the sign-off's extraction put the mean clock arrival about 21 ps
-       later than the flow's, which tightens every input budget, and read a
-       test-enable wire's slew a fifth higher
+     - not measured per endpoint
+     - the placed slice came within 5% of the period
+   * - placement
+     - 10 ps at both levels
+     - slice +31.8 and +133.4 ps, top +110.6 and +246.3 ps
+     - placement has no clock tree and its repair upsizes freely, so the
+       loss falls mostly on paths that the tree's stages repair again; the
+       margin keeps the paths that the tree cannot help (ports, SRAM reads)
+       clear of the limit
+   * - clock tree
+     - 5 ps at both levels
+     - slice +8.1 and +48.0 ps, top -4.9 and +98.9 ps
+     - the median loss of the near endpoints at the slice
+   * - global route
+     - 5 ps at both levels
+     - slice -10.2 and +18.7 ps, top +9.6 and +92.0 ps
+     - the slice's global-route estimate is 4 ps pessimistic, and the
+       routed repair keeps 5 ps more
+   * - repair on the routed layout
+     - 5 ps setup, hold 6 ps in the slice and 2 ps at the top
+     - the flow's final WNS equals the sign-off's at the slice and lies
+       1.9 ps below it at the top
+     - both time the same extraction, so only the flow's incremental
+       routing remains between them
    * - hold inside a slice
      - 6 ps in the slice
-     - flat timing at FF gives the same +10.4 ps inside the slices as the
-       slice alone, so the margin is not used up
+     - flat timing at FF reads the slices' inner hold as the slice alone
+     - kept for the top's flat timing
 
-The wire table's error per layer comes from ``make rc-fit-slice`` and
-``make rc-fit-top``. The fitted values are not yet used by the flow.
+No endpoint that failed at sign-off had its stage's margin in hand at any
+stage of either level, so the check passes on both. The large losses at
+the top come from endpoints that have slack to give: repair after the tree
+resizes them down, and the figures above include that. The top's clock
+tree and global-route gates do not reach their margins (-12.6 ps and
+-42.2 ps in run top-closure-1): the first is the distribution's
+``ld_valid`` into slices 2 and 3, which repair cannot mend on estimates,
+and the second is the estimate's 28.4 ps of pessimism. Both stand in
+``signoff/pending``, and the eco stage closes them on extracted wires.
+
+Wire table
+~~~~~~~~~~
+
+Each level's estimates read a table of its own, ``flow/rc/nba_slice.tcl`` and
+``flow/rc/nba_top.tcl``, which ``scripts/rc_fit.py`` fits against OpenRCX
+extraction of that level's routed layout (``make rc-table-slice``,
+``make rc-table-top``). Per layer it takes the resistance and capacitance at
+which the median estimate of the nets that run mostly on that layer equals
+their extraction. Placement, the clock tree, global route and every repair
+read it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slice C, fF/um
+     - Slice R, ohm/um
+     - Top C, fF/um
+     - Top R, ohm/um
+   * - M2
+     - 0.137
+     - 31.9
+     - 0.186
+     - 29.9
+   * - M3
+     - 0.172
+     - 31.6
+     - 0.133
+     - 31.6
+   * - M4
+     - 0.166
+     - 18.2
+     - 0.203
+     - 18.2
+   * - M5
+     - 0.190
+     - 19.1
+     - 0.149
+     - 19.2
+   * - M6
+     - 0.171
+     - 12.0
+     - 0.257
+     - 12.0
+   * - M7
+     -
+     -
+     - 0.124
+     - 12.7
+
+The top's M2, M4 and M6 carry more capacitance than the slice's because the
+strip packs them with parallel buses. ``make rc-fit-slice`` and ``make
+rc-fit-top`` measure the table on the latest layout and fail when a layer's
+median capacitance error on nets over 20 um exceeds 10%, or when the
+repaired global-route WNS lies more than 15 ps from the extracted WNS. The
+figures of each run are in ``runs/wire-table.rst``.
+
+Clock nets are routed with the default rule at both levels (``-apply_ndr
+none``). With the double spacing that the tree builder gives its upper
+nets by default, the one table a layer read those nets 17% high and put
+the top's tree about 15% late (run top-grt-estimate). With the default
+rule the same table serves signal and clock wires, the tree's slew stays
+within its limit at sign-off, and the estimate still reads clock nets 11%
+(slice) and 17% (top) high, because they run in emptier tracks. That error
+makes the estimate pessimistic, never optimistic.
+
+The flow's own timing of a routed layout extracts with OpenRCX and the
+sign-off's settings (the kit's rules, process corner 0, and the cut
+resistances of the platform's set-up). The layout tool's own extraction
+read the slice's wires about 14% heavier, which is why the eco stage once
+carried 20 to 25 ps of margin. With the same extraction the flow's final
+WNS equals the sign-off's at the slice (+11.7 ps both).
 
 Critical paths
 ~~~~~~~~~~~~~~

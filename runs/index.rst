@@ -18,6 +18,46 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-closure-2
+     - top
+     - final, sign-off timing checks (commit PENDING)
+     - PENDING
+     -
+     - PENDING
+     -
+     - 0
+     -
+     - top-closure.rst
+   * - top-closure-1
+     - top
+     - final, sign-off timing checks (commit 6fe343c)
+     - +1.0 flow, +2.9 sign-off
+     - 0.0
+     - +1.2 flow, -11.7 shift at sign-off
+     -
+     - 0
+     -
+     - top-closure.rst, top-clock-tree.rst, wire-table.rst
+   * - top-closure-stock
+     - top
+     - final with the stock tree, for comparison
+     - +3.7 flow
+     -
+     - -12.2 flow
+     -
+     - 0
+     -
+     - top-clock-tree.rst
+   * - slice-closure-1
+     - slice
+     - final, sign-off timing checks (commit 25f741b)
+     - +11.7 flow and sign-off
+     - 0.0
+     - +7.8 flow
+     -
+     - 0
+     -
+     - wire-table.rst
    * - top-grt-estimate
      - top
      - global-route estimate against extraction on the final netlist (layout of top-route-4)
