@@ -48,23 +48,29 @@ ci-equiv: ci-flow ci-early ci-checks
 	$(MAKE) test-equiv-slice test-equiv-top
 
 # Whole sign-off of every level, outside CI
-# Each level is rebuilt to GDS and judged whole, the slice first, because
-# the top is judged with the slice's views and needs its run to pass.
-# The top's run needs about 57 GB of memory and swap, so the machine is
-# checked before any work starts and again before that run.
+# Each level is rebuilt to GDS and judged whole. The top is judged with the
+# slice's views and needs the slice's run to pass, so its own run comes
+# last; its layout and checks run beside the slice's sign-off. The top's
+# run needs about 57 GB of memory and swap, so the machine is checked
+# before any work starts and again before that run.
 TOP_SIGNOFF_GB := 57
 MEMORY_CHECK = python3 scripts/check_memory.py --need-gb $(TOP_SIGNOFF_GB) --run "the top's whole sign-off run"
 
-.PHONY: signoff test-memory-check
+.PHONY: signoff signoff-slice signoff-top-layout test-memory-check
 signoff:
 	$(MEMORY_CHECK)
 	$(MAKE) final-slice views-slice
-	$(SIGNOFF) run signoff/nba_slice.toml
-	$(MAKE) equiv-slice scan-slice-check four-state-check
-	$(MAKE) final-top
-	$(MAKE) equiv-top scan-top-check four-state-netlist-check flat-timing clock-report rc-fit-top
+	$(MAKE) -j2 signoff-slice signoff-top-layout
 	$(MEMORY_CHECK)
 	$(SIGNOFF) run signoff/nba_top.toml -j 12
+
+signoff-slice:
+	$(SIGNOFF) run signoff/nba_slice.toml
+	$(MAKE) equiv-slice scan-slice-check four-state-check
+
+signoff-top-layout:
+	$(MAKE) final-top
+	$(MAKE) equiv-top scan-top-check four-state-netlist-check flat-timing clock-report rc-fit-top
 
 # The check must stop on a machine without swap.
 test-memory-check:

@@ -64,19 +64,24 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sig
 # Each stage reads the database of the one before and writes its own.
 TOP_COMMON := flow/top/setup.tcl flow/common.tcl flow/margins.tcl flow/rc/nba_top.tcl $(LAYOUT_HOOKS) $(TECH_DIR)/tech.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
+# The clock tree stage runs the tree builder's script, or with
+# TOP_TREE=designed the tree built from the data flow.
+TOP_TREE ?= builder
+TOP_TREE_SCRIPT := flow/top/cts$(if $(filter designed,$(TOP_TREE)),_designed).tcl
+
 define top_stage
 $(TOP_DIR)/$(1).sig: $(TOP_DIR)/$(2) $(TOP_OWN_VIEWS) FORCE
 	$$(call signature,$(TOP_DIR)/$(2) $(TOP_COMMON) $(3),$(PNR))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sig
-	$$(TOP_ENV) TECH_DIR=$(TECH_DIR) $$(PNR_RUN) -log $(TOP_DIR)/$(1).log flow/top/$(1).tcl
+	$$(TOP_ENV) TECH_DIR=$(TECH_DIR) $$(PNR_RUN) -log $(TOP_DIR)/$(1).log $(firstword $(3))
 endef
 
 $(eval $(call top_stage,floorplan,synth.v,flow/top/floorplan.tcl $(TOP_SDC)))
 $(eval $(call top_stage,grid,floorplan.odb,flow/top/grid.tcl flow/top/bumps.tcl))
 $(eval $(call top_stage,scan,grid.odb,flow/top/scan.tcl))
 $(eval $(call top_stage,place,scan.odb,flow/top/place.tcl flow/top/stitch.tcl $(TOP_SDC)))
-$(eval $(call top_stage,cts,place.odb,flow/top/cts.tcl flow/clock_arrivals.tcl $(TOP_SDC)))
+$(eval $(call top_stage,cts,place.odb,$(TOP_TREE_SCRIPT) flow/clock_arrivals.tcl $(TOP_SDC)))
 $(eval $(call top_stage,route,cts.odb,flow/top/route.tcl $(TOP_SDC)))
 $(eval $(call top_stage,eco,route.odb,flow/top/eco.tcl $(ECO_HOOK) $(TOP_SDC)))
 $(eval $(call top_stage,final,eco.odb,flow/top/final.tcl $(TOP_SDC)))

@@ -15,15 +15,14 @@ set_dont_use $dont_use
 # Repair on extracted wires
 # The hook extracts, changes cells, routes the changed nets again and keeps
 # a round only where it gains and every check that was met stays met.
-# Setup aims 20 ps past zero. Hold keeps 2 ps: with 5 ps, the first round
-# came to 4.8 ps of hold while setup gained 39 ps, and every round was
-# taken back. The extraction is the sign-off's, so no further hold margin is
-# needed here. Slew and load keep a margin of a quarter and a fifth, which
-# keeps the test enables of the clock gates under the 320 ps slew limit at
-# sign-off, where they came within 2 ps of it.
+# Setup aims at the routed-repair margin. Hold keeps 4 ps: with 2 ps, the
+# row inputs of slice 4 came to -0.2 ps at sign-off, whose session loads one
+# corner, and with 5 ps, on an earlier layout, every round was taken back. Slew and load keep a margin of a quarter and a fifth, which
+# keeps most nets under their limits at sign-off. The test enables, which
+# case analysis holds constant, are repaired in the route stage.
 # The router stops after the route stage's eight rounds.
 set eco_setup_margin [stage_margin routed_repair]
-set eco_hold_margin 2
+set eco_hold_margin 4
 set eco_extract_args [list -ext_model_file $rcx_rules]
 set eco_design_args {-slew_margin 25 -cap_margin 20}
 set eco_route_args {-bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 8}
@@ -45,6 +44,15 @@ set_propagated_clock [all_clocks]
 set core_mean [at_mean_arrival core_clk]
 set_input_delay {*}$core_mean -max 315 [get_ports {row_valid* row_last* row_data*}]
 set_input_delay {*}$core_mean -max 280 [get_ports {ingress_valid ingress_data* ingress_user egress_ready}]
+
+# Pad the AXI inputs' hold by 15 ps
+# Scan shift clocks the register block through its gate's test enable,
+# and the AXI inputs' hold at FF, which func mode does not see, missed by
+# up to 11.7 ps there at sign-off. Their func setup has hundreds of ps in
+# hand against cfg_clk.
+set cfg_mean [at_mean_arrival cfg_clk]
+set_input_delay {*}$cfg_mean -min -15 [get_ports {axil_awvalid axil_awaddr* axil_wvalid axil_wdata* axil_wstrb*
+    axil_bready axil_arvalid axil_araddr* axil_rready}]
 set_cut_resistance
 source $::env(ECO_HOOK)
 

@@ -22,6 +22,14 @@ global_route -congestion_report_file $build/route_congestion.rpt
 # Port budgets count from the mean clock arrival, so the constraints are
 # read again once the routed estimate has moved it.
 estimate_parasitics -global_routing
+
+# Repair slew with the test enables free
+# Case analysis holds test_mode and scan_en constant, so the timer reads no
+# slew on the nets that they feed, while the sign-off reads slew on every
+# net. A scan enable net into eight clock gates reached 324 and 339 ps
+# there against its 320 ps limit.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 25 -cap_margin 20
 read_checked_sdc $sdc_file
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin [stage_margin route]
