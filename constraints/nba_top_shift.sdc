@@ -21,7 +21,11 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports {test_mode scan_en}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Set TIMING_VIEWS=1 in the environment when writing the top's timing views. The drivers are then left out,
+# because the view would count the driver on core_clk into every arc and the chip adds its own.
+if {!([info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS))} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # budgets from the mean clock arrival
