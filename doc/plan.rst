@@ -336,8 +336,13 @@ enable, and ``cfg_clk`` equals ``scan_clk``.
 Clock trees
 ~~~~~~~~~~~
 
-The core clock enters at the notch ceiling. The top's tree follows the data
-flow, and ``flow/top/cts.tcl`` builds it from queries of the netlist:
+The core clock enters at the notch ceiling. The flow builds the top's tree
+with the tree builder (``flow/top/cts.tcl``), which balances the top's
+registers and clock gates against the slices' clock pins, whose Liberty
+views carry each slice's own latency. A tree designed from the data flow
+(``flow/top/cts_designed.tcl``, ``make TOP_TREE=designed``) was built and
+measured as well. It finds its pins and groups from queries of the
+netlist:
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +368,15 @@ flow, and ``flow/top/cts.tcl`` builds it from queries of the netlist:
      - buffers hold the free registers back to the gated ones, and each
        column back to its slice's registers, which sit the slice's own
        latency (about 355 ps at SS) behind its pin
+
+It brought the slices' register means within 4 ps of each other (21 ps
+with the builder's tree) and met setup and hold at every corner of the
+sign-off's timing checks, but the groups behind the deepest clock gates
+sat up to 47 ps after the mean arrival, where the sign-off allows a port
+register 34.5 ps (run top-closure-2). Holding every gated group back to
+the latest of its column left two columns 70 ps after their slices. The
+flow therefore keeps the builder's tree, and the designed tree stays open
+in the README.
 
 The trunk is repeated because its delay would otherwise be mostly wire,
 which the fast corner hardly shortens. The local trees and the slice's

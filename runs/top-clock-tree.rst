@@ -4,8 +4,8 @@ Top clock tree from the data flow
 Until this run the top's clock tree was one call of the tree builder with
 buffer lists. It gave 535 to 607 ps of insertion at SS and 70 ps of spread
 over the top's 11,831 registers, and the slices' register means lay 21 ps
-apart (run clock-trees). The tree now follows the data flow
-(``flow/top/cts.tcl``, doc/plan.rst, Clock trees): a root at the notch
+apart (run clock-trees). These runs built a tree from the data flow
+(``flow/top/cts_designed.tcl``, doc/plan.rst, Clock trees): a root at the notch
 ceiling, a repeated trunk along the strip to a tap under each slice's
 clock pin, and for each slice a column of the top's own sinks hung on the
 same tap, balanced against the slice's registers.
@@ -50,13 +50,13 @@ the flow gates let through by a scratch list so that each reached its end
      - the whole insertion is uncommon between a top register and a
        slice, so the 5% derate falls on about 700 ps; unrepeated, the
        trunk left the slices 100 ps late at FF (hold -39 ps)
-   * - D (flow)
+   * - D
      - repeated trunk, a column head on each tap, free and gated roots
        in each column, balanced by buffers
      - -12.6 / +0.8 ps
      - +1.0 / +1.2 ps
-     - row inputs into the slices, whose window is set by the port
-       budgets
+     - port registers behind deep gates up to 47 ps from the mean
+       arrival at sign-off, against 34.5 ps
 
 In run top-closure-1 the balance loop put 28 buffers ahead of the free registers'
 roots and 40 ahead of the column heads. Its last round read every column's
@@ -122,8 +122,18 @@ every slice sit within a few ps of each other. The worst path after the
 tree moved to the distribution's ``ld_valid`` into slices 2 and 3
 (-12.6 ps), which the route and eco stages close.
 
-Not done
---------
+Outcome
+-------
 
-The local trees keep the builder's spread. Bounding it with a skew limit
-on the builder, or splitting the largest gated groups, was not tried.
+The sign-off's clock checks failed run top-closure-2 on port skew: 126 of
+1,046 port registers stood more than 34.5 ps from the mean arrival, the
+worst an egress pointer register 47.1 ps after it (``runs/top-closure.rst``).
+Each column is balanced on its mean, and the local trees behind the
+deepest clock gates stay late. Holding every gated group back to the
+latest of its column took 781 buffers and left columns 2 and 5 about 70 ps
+after their slices (setup -46.4 ps after the tree), so that run was
+stopped. The flow keeps the tree builder's tree, and the designed tree
+stays available as ``make TOP_TREE=designed``.
+
+Not tried: a skew bound on the builder's local trees, moving the deepest
+gates nearer their column head, or splitting the largest gated groups.
