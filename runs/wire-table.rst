@@ -31,7 +31,8 @@ Figures
 -------
 
 ``make rc-fit-slice`` on run slice-closure-1 (commit 25f741b) and ``make
-rc-fit-top`` on run top-closure-1 (commit 6fe343c). Error is the median
+rc-fit-top`` on run top-closure-1 (commit 6fe343c, the tree from the data
+flow). Error is the median
 of estimate over extraction minus one, on nets over 20 um that run mostly
 on the layer.
 
@@ -118,3 +119,22 @@ estimate drawn from the extraction rules (30.0 ps, run top-grt-estimate).
 What is left lies on a few paths into the slices (ring inputs of slice 7
 and the control stage of port 7) whose global routes take long detours
 through the strip.
+
+The top's M6 after the change of tree
+-------------------------------------
+
+The flow went back to the tree builder's tree for the top
+(``runs/top-closure.rst``). On that layout the same table reads M6 15.7%
+high (4,122 nets), with every other layer within 7.2% (run
+release-1.0-try-1, the first attempt at the release, which stopped at
+this check). The strip's M6 buses take their spacing from the repair and
+routing that the table itself steers, and the fitted M6 capacitance moved
+with each layout: 0.257 fF/um (run top-closure-stock, platform table),
+0.227 (run top-closure-1) and 0.199 (run release-1.0-try-1).
+
+A fourth run (top-closure-refit) placed and routed the top again with the
+table refitted on the builder's layout. Its table held: M2 to M7 read
+within 3.3%, and M1 -17.6% on its 3 nets. But the final flow timing fell
+to -7.2 ps setup and -1.1 ps hold, and the global-route estimate moved to
+38.8 ps from extraction, so the release keeps the first table and lists
+M6 in ``signoff/pending`` (row ``rc_fit_nba_top``, +15.7%).
