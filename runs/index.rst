@@ -18,12 +18,52 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - release-1.0
+     - both
+     - whole sign-off of both levels from a clean clone (commit eccc667): slice PASS, top FAIL
+     - slice +11.7, top +1.4
+     - 0.0
+     - slice +7.8, top -0.26 (shift FF)
+     -
+     - 0
+     - slice 7,040, top 8,733
+     - release-1.0.rst
+   * - release-1.0-try-1
+     - both
+     - stopped at the top's wire-table check (commit 63756b0); slice PASS
+     - slice +11.7
+     -
+     -
+     -
+     - 0
+     -
+     - release-1.0.rst, wire-table.rst
+   * - top-closure-refit
+     - top
+     - final with the table refitted on the builder's layout
+     - -7.2 flow
+     -
+     - -1.1 flow
+     -
+     - 0
+     -
+     - wire-table.rst
+   * - top-closure-3
+     - top
+     - final with the builder's tree and the closure fixes (commit afd2bf8)
+     - +1.2 flow
+     - 0.0
+     - +0.3 flow
+     -
+     - 0
+     -
+     - top-closure.rst
    * - top-closure-2
      - top
-     - final, sign-off timing checks (commit PENDING)
-     - PENDING
-     -
-     - PENDING
+     - final, sign-off timing and clock checks (designed tree, slew and AXI fixes)
+     - +1.8 flow, +4.6 sign-off
+     - 0.0
+     - +0.5 flow, +0.4 sign-off; port skew 47.1 against 34.5
      -
      - 0
      -

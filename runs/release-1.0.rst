@@ -47,7 +47,8 @@ Verdicts
      - M6 +15.7% against 10%, global-route WNS 14.7 ps from extraction;
        passes through its rows of ``signoff/pending``
    * - ``signoff run signoff/nba_top.toml -j 12``
-     - PENDING(top verdict)
+     - SIGNOFF FAIL: 27 passed; failed: drc, slack, record; not
+       applicable: lock, frozen, antenna, faults
    * - ``make views``, ``make view-check``, ``make test-view-check``
      - every view written; view check within 2.34 ps at SS and 1.32 ps at
        FF against 5 ps; the bad view fails as it must
@@ -68,32 +69,32 @@ Figures
      - Top
    * - setup at SS, sign-off
      - +11.7 ps
-     - PENDING(top setup)
+     - +1.4 ps
    * - hold, worst corner, sign-off
      - +7.8 ps (FF)
-     - PENDING(top hold)
+     - -0.26 ps (shift, FF; func FF +0.5 ps)
    * - port skew
      - 12.1 ps
-     - PENDING(top port skew)
+     - 29.5 ps (34.5 ps allowed)
    * - clock latency, SS
      - 371.1 ps mean, 26.5 ps skew
      - top registers 566.2 to 642.3 ps (flat), slices' registers up to
        686.8 ps
    * - utilization
      - 62.3%
-     - PENDING(top utilization)
+     - 66.0%
    * - SLVT share, placed
      - 17.6%
      - 9.2%
    * - static IR drop
      - 0.70%
-     - PENDING(top IR drop)
+     - 1.78%
    * - router violations, DRC beyond the stock rules
      - 0, 0
-     - PENDING(top DRC)
+     - 0, 2 markers of V0.M1.AUX.3 on the 771 windows drawn
    * - cells, synthesized
      - 39,469
-     - PENDING(top cells)
+     - 26,915 (342,207 over both levels)
 
 Stage margins
 -------------
@@ -119,7 +120,37 @@ timing, loss to sign-off on the endpoints within 35 ps of the limit:
 
 No endpoint that fails at sign-off had its margin in hand after any stage.
 
+The top's failures
+------------------
+
+The top's run printed::
+
+    FAIL  slack        35 of 36 items passed
+            fail hold/shift/FF: -0.00026 ns (at least 0), row_data[86] to u_slice_0/row_data[86]; 1 of 29805 endpoints miss
+    FAIL  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length'
+              at (648.40, 65.74) in nba_top, (662.87, 70.06) in nba_top; stock blocks have none
+    FAIL  record       15 of 16 items passed
+            fail wire_length_um: 1.7822e+06, recorded as 1.7447e+06 (within 3.49e+04)
+
+The hold miss is in shift mode, which the flow does not repair for hold.
+In the same run flat timing of both levels met it by 0.7 ps, so the 1 ps
+lies between the slice's Liberty view and its own netlist. Asking the row
+inputs for 3 ps more hold in the eco stage, on a copy of the release's
+routed database (run top-eco-rows), brought final setup to +2.9 ps but
+func hold at FF to -0.4 ps in the flow, so that change was not taken. The
+DRC markers lie among filler, decap and small logic cells in the strip
+east of the notch and were not traced further in this release. The record
+compared the run's figures with those of the previous flow;
+``runs/signoff.csv`` now holds the release run's.
+
 ``signoff run --release``
 -------------------------
 
-PENDING(release bars)
+``signoff run signoff/nba_slice.toml --release`` ran in the release clone
+on the release's slice, with its own output folder, and gave SIGNOFF PASS
+(28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults), so no item of the slice stays open at the release bars. At the
+top it was not run: a whole top run takes about 80 minutes here, and the
+plain run already fails on the two items above, which stand open in
+``signoff/pending``.

@@ -601,3 +601,13 @@ Not checked
   ``tools/layout_hooks.tcl``, which every slice stage's signature holds, so
   a plain ``make views`` would rebuild the slice first. The run took the
   slice's database and views and the top's final stage as current.
+
+Release 1.0
+-----------
+
+``make views view-check test-view-check THREADS=4`` ran again in the clone
+of run release-1.0, on its databases with the tree builder's clock tree.
+Every view was written, the check passed with a largest gap of 2.34 ps at
+SS and 1.32 ps at FF over the same 35 figures, and the bad view failed at
+``egress_valid`` as before. The top's Liberty there gives the ``core_clk``
+tree as 545.1 to 683.6 ps at SS and 327.1 to 432.7 ps at FF.
