@@ -29,7 +29,7 @@ help:
 	@echo "         eco-top final-top flat-timing equiv-top test-equiv-top"
 	@echo "checks:  scan-slice-check scan-top-check four-state-check four-state-netlist-check"
 	@echo "         rc-fit-slice rc-fit-top clock-report gate-check test-gate-check"
-	@echo "         stage-margins test-stage-margin test-memory-check"
+	@echo "         stage-margins test-stage-margin test-memory-check test-m1-notch"
 	@echo "views:   views view-check test-view-check"
 	@echo "release: signoff (both levels rebuilt and judged whole; TOP_TREE=designed for the other tree)"
 	@echo "settings: THREADS=$(THREADS) SLICE_SDC=$(SLICE_SDC)"

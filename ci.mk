@@ -36,7 +36,7 @@ ci-checks: ci-flow
 	  --settings flow/top/*.tcl --chains 8
 	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
 	python3 scripts/vt_share.py $(TOP_DIR)/placed.def
-	$(MAKE) scan-slice-check four-state-check test-abstract-pins test-memory-check
+	$(MAKE) scan-slice-check four-state-check test-abstract-pins test-memory-check test-m1-notch
 	$(MAKE) scan-top-check four-state-netlist-check
 
 # Routed levels against their RTL

@@ -83,7 +83,7 @@ $(eval $(call top_stage,scan,grid.odb,flow/top/scan.tcl))
 $(eval $(call top_stage,place,scan.odb,flow/top/place.tcl flow/top/stitch.tcl $(TOP_SDC)))
 $(eval $(call top_stage,cts,place.odb,$(TOP_TREE_SCRIPT) flow/clock_arrivals.tcl $(TOP_SDC)))
 $(eval $(call top_stage,route,cts.odb,flow/top/route.tcl $(TOP_SDC)))
-$(eval $(call top_stage,eco,route.odb,flow/top/eco.tcl $(ECO_HOOK) $(TOP_SDC)))
+$(eval $(call top_stage,eco,route.odb,flow/top/eco.tcl $(ECO_HOOK) flow/m1_notch.tcl flow/hold_vt.tcl $(TOP_SDC)))
 $(eval $(call top_stage,final,eco.odb,flow/top/final.tcl $(TOP_SDC)))
 
 # Gate test
@@ -94,6 +94,17 @@ test-gates-top: $(TOP_DIR)/scan.odb
 	  flow/top/place.tcl >/dev/null 2>&1 && \
 	  grep -q "gate: sdc_matches failed" $(TOP_DIR)/test_gates.log && \
 	  echo "test-gates-top: the place stage stopped at sdc_matches as expected"
+
+# Notch search test
+# The eco stage's search for M1 notches over a cut must find the one
+# notched net of the case and pass over the two others.
+M1_NOTCH_CASE := tests/cases/m1_notch/notch.def
+.PHONY: test-m1-notch
+test-m1-notch: flow/m1_notch.tcl flow/m1_notch_test.tcl $(M1_NOTCH_CASE) $(TECH_DIR)/tech.mk
+	@mkdir -p $(TOP_DIR)
+	TECH_LEF=$(TECH_LEF) NOTCH_CASE=$(M1_NOTCH_CASE) $(PNR_RUN) -log $(TOP_DIR)/test_m1_notch.log \
+	  flow/m1_notch_test.tcl > /dev/null
+	grep -h "^m1 notch test: the search" $(TOP_DIR)/test_m1_notch.log
 
 # Pictures
 # OpenROAD draws the DEF that a stage writes beside its database.
