@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-eco-mend
+     - top
+     - eco and final on release-1.0's routed top (commit edd6bc1), sign-off stopped in drc by a machine shut-down
+     - top +1.7
+     - 0.0
+     - top +1.7 (func FF), +2.0 (shift FF)
+     -
+     - 0
+     -
+     - top-eco-mend.rst
    * - release-1.0
      - both
      - whole sign-off of both levels from a clean clone (commit eccc667): slice PASS, top FAIL
