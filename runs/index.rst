@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - top-window-probe
+     - top
+     - clock-tree and route stages on copies of release-1.1's databases: window fitting met the clock-tree gate, the route gate then failed (-31.1 to -44.2 with windows, -10.9 on the rule-based estimate)
+     - cts +5.0, route -9.2 to -44.2
+     -
+     - cts +2.0
+     -
+     -
+     -
+     - top-window-probe.rst
    * - top-eco-mend
      - top
      - eco and final on release-1.0's routed top (commit edd6bc1), sign-off stopped in drc by a machine shut-down
