@@ -1,12 +1,12 @@
-Top flow gates: window fitting and the rule-based estimate (run top-window-probe)
-===============================================================================
+Top flow gates: window fitting and the clock estimate (run top-window-probe)
+==========================================================================
 
 Two rows of ``signoff/pending`` let the top's flow gates pass below their
 margins: after the clock tree (setup -0.7 ps against 5 ps, hold -1.7 ps)
 and on global routes after repair (setup -9.2 ps, hold -7.6 ps). This run
-tried two fixes on copies of the databases of run release-1.1 (commit
+tried three fixes on copies of the databases of run release-1.1 (commit
 96d3c81), in build folders of their own, 4 threads each, and changed
-nothing in the flow. Neither closes both gates; the flow stays as it was
+nothing in the flow. None closes both gates; the flow stays as it was
 and both rows stay.
 
 The clock-tree gate
@@ -151,6 +151,47 @@ stored data (-18.1 ps at best) or, on the release's tree, by -10.9 ps.
 The rule-based estimate also leaves the fitted table unread at global
 route, which the flow's requirement on the wire table asks for, so it was
 not taken.
+
+Clock nets scaled in the estimate
+---------------------------------
+
+A third trial kept the fitted table and gave the clock nets their own
+factors at global route. On the release's routed database the route
+stage's estimate gave the 1,326 clock nets 1.295 times extraction's total
+capacitance and 1.041 times its resistance (the biggest nets of the tree
+up to 1.67 and 1.6 times). The estimate was written as SPEF, the clock nets'
+capacitance scaled by 0.7722 and their resistance by 0.9608, and the file
+read back at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire model
+     - WNS
+     - Mean clock arrival, SS / FF
+     - Slice 7's clock pin, SS / FF
+   * - fitted table
+     - -9.2 ps
+     - 748.6 / 396.6 ps
+     - 352.8 / 268.5 ps
+   * - fitted table, clock nets scaled
+     - -18.5 ps
+     - 674.3 / 356.2 ps
+     - 305.6 / 230.8 ps
+   * - extraction
+     - -23.9 ps
+     - 652.6 / 342.3 ps
+     - 290.8 / 218.0 ps
+
+So timed, the estimate lies 5.4 ps from extraction and the tree's
+arrivals within 3 to 6%. In the route stage, though, the timer takes a
+design whose wires come from a SPEF file for a routed one, and its repair
+then changed only a few cells at a time: from the release's clock tree
+the first setup pass stopped at -23.6 ps with 509 ends failing, and the
+gate read -79.0 ps (with the window fitting of the clock-tree stage,
+-49.2 ps). That way was dropped, and the scripts of this trial were not
+kept in the project. A clock factor would have to enter the estimate
+itself, which the layout tool's commands do not offer per net class.
 
 What stays open
 ---------------
