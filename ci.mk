@@ -80,7 +80,7 @@ test-memory-check:
 # Pictures for the documents
 # The committed pictures in doc/images are made here from the flow's own.
 .PHONY: pictures
-pictures:
+pictures: $(SLICE_DIR)/final.png $(TOP_DIR)/placed.png $(TOP_DIR)/final.png
 	convert $(SLICE_DIR)/final.png -resize 240x -colors 64 -strip PNG8:doc/images/nba_slice_final.png
 	convert $(TOP_DIR)/placed.png -resize 480x -colors 64 -strip PNG8:doc/images/nba_top_placed.png
 	convert $(TOP_DIR)/final.png -resize 640x -colors 64 -strip PNG8:doc/images/nba_top_final.png
