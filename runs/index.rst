@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - release-1.1
+     - both
+     - whole sign-off of both levels from a clean clone (commit 96d3c81): slice PASS, top PASS
+     - slice +11.7, top +1.66
+     - 0.0
+     - slice +7.8, top +1.69 (func FF)
+     -
+     - 0
+     - slice 7,040, top 8,733
+     - release-1.1.rst
    * - top-window-probe
      - top
      - clock-tree and route stages on copies of release-1.1's databases: window fitting met the clock-tree gate, the route gate then failed (-31.1 to -44.2 with windows, -10.9 on the rule-based estimate)

@@ -17,11 +17,11 @@ nba_top,core_area_um2,375394
 nba_top,die_area_um2,378283
 nba_top,excepted_endpoints,24
 nba_top,exceptions,12
-nba_top,hold_slack_ns,-0.00026
+nba_top,hold_slack_ns,0.001692
 nba_top,max_delays_ns,0.6896
 nba_top,period_ns,0.6896
 nba_top,power_mw,826.758
-nba_top,setup_slack_ns,0.001364
+nba_top,setup_slack_ns,0.00166
 nba_top,synth_cells,26915
 nba_top,timed_endpoints,60236
 nba_top,wire_length_um,1.78216e+06

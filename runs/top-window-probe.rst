@@ -1,5 +1,5 @@
 Top flow gates: window fitting and the clock estimate (run top-window-probe)
-==========================================================================
+============================================================================
 
 Two rows of ``signoff/pending`` let the top's flow gates pass below their
 margins: after the clock tree (setup -0.7 ps against 5 ps, hold -1.7 ps)
