@@ -140,7 +140,7 @@ Clocks
 Drive ``core_clk`` at 689.6 ps. In shift mode the tester drives the same pin as
 ``scan_clk`` at 10 ns. No other clock enters the block. The top's Liberty view
 gives the clock latency from the ``core_clk`` pin, which your tree must balance
-against. In the views of release 1.0 the tree reaches the top's sinks
+against. In the views of releases 1.0 and 1.1 the tree reaches the top's sinks
 545.1 to 683.6 ps after the pin at SS, 406.2 to 524.0 ps at typical and
 327.1 to 432.7 ps at FF (zero input slew).
 
