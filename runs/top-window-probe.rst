@@ -198,7 +198,7 @@ The wire table refitted
 
 Beside these, the top was laid out again from its floorplan with the
 table that ``make rc-fit-top`` fitted on this release (M6 0.1987 fF/um in
-place of 0.2566, the other layers within 9%), as run top-closure-refit had
+place of 0.2566, the other layers moved by 10% at most), as run top-closure-refit had
 done on an earlier flow. After the clock tree it read -0.1 ps setup and
 +0.4 ps hold, and on global routes after repair -29.4 ps setup and
 -27.4 ps hold, which fails the route gate even through its row; the run
