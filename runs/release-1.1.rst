@@ -60,7 +60,21 @@ Verdicts
        changed (the eco stage's mend)
 
 The lock item is not applicable in a clone that has no locked copy beside
-it. ``signoff run --release`` was not run for this release.
+it.
+
+``signoff run --release``
+-------------------------
+
+After the whole run, ``signoff run signoff/nba_slice.toml --release`` and
+``signoff run signoff/nba_top.toml --release -j 12`` ran in the same clone
+on the same databases, each with an output folder of its own
+(``build/signoff/release_slice``, ``build/signoff/release_top``), the
+memory check passing between them (49.9 GB free memory, 42.9 GB swap)::
+
+  SIGNOFF PASS nba_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS nba_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+So no item of either level stays open at the release bars.
 
 Figures
 -------
