@@ -119,9 +119,12 @@ module nba_axil_regs
   logic [1:0]  irq_clear;
 
   // turn the start into one core cycle
+  // start_request stays high for two core cycles. A core reset in either
+  // of them marks the request as seen, so a request that meets a core
+  // reset never starts an operation; the register block aborts it.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      start_seen <= 1'b0;
+      start_seen <= start_request;
       start <= 1'b0;
     end else begin
       start_seen <= start_request;
