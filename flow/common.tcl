@@ -136,18 +136,22 @@ proc check_supplies {} {
 
 # Check setup and hold slack over all corners
 # Setup must meet the stage's margin where the stage has one, and hold
-# must not fail.
+# must not fail. Setup and hold have keys of their own in signoff/pending.
 proc gate_slack {stage} {
   set key flow_slack_${::design}_$stage
+  set hold_key flow_hold_${::design}_$stage
   set margin 0
   if {[dict exists $::stage_margins $::design $stage]} {
     set margin [stage_margin $stage]
   }
   set limit [pending_limit $key $margin]
+  set hold_limit [pending_limit $hold_key 0]
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  gate $key [expr {$setup >= $limit && $hold >= min($limit, 0)}] \
-    [format "setup WNS %.1f ps, hold WNS %.1f ps, setup limit %s ps" $setup $hold $limit]
+  set detail [format "setup WNS %.1f ps, hold WNS %.1f ps, setup limit %s ps, hold limit %s ps" \
+    $setup $hold $limit $hold_limit]
+  gate $key [expr {$setup >= $limit}] $detail
+  gate $hold_key [expr {$hold >= $hold_limit}] $detail
 }
 
 # Check the routed wiring

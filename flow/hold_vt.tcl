@@ -10,11 +10,14 @@
 #
 # pad_hold_by_vt takes each hold end under the target at the hold corner,
 # walks its data path from the end backwards and gives buffers the next
-# slower flavour (_SL to _R to _L), one at a time, while the end's setup
+# slower flavour (_SL to _L to _R), one at a time, while the end's setup
 # slack and the setup slack through the buffer stay at or above the floor.
 # A change that gains no hold or breaks the floor is taken back.
 
-set vt_slower {_SL _R _R _L}
+# In the kit the flavours run from fast to slow as SLVT, LVT, RVT: BUFx2
+# at FF has a first cell_rise entry of 9.86 ps in SLVT, 10.97 ps in LVT
+# and 12.83 ps in RVT.
+set vt_slower {_SL _L _L _R}
 
 # The next slower flavour of a master, or "" where there is none
 proc vt_slower_master {name} {
