@@ -132,7 +132,9 @@ module nba_row_stager
   // Outstanding credits plus stored beats then never exceed the depth.
   // A credit counts as outstanding from the edge after the one that drives
   // it onto row_credit, so a beat sampled at that driving edge finds no
-  // credit for it and is dropped as uncredited.
+  // credit for it and is dropped as uncredited. The count takes the credit
+  // from credit_q, the copy that stays off the pin, because a load on
+  // credit_out_q pulls the port register away from row_credit.
   assign credit_next = open_q
                     && !start
                     && (credits_granted != credit_limit)
@@ -160,7 +162,7 @@ module nba_row_stager
         credits_granted <= credits_granted + 1'b1;
       end
       slots_used <= slots_used + SLOT_BITS'(credit_next) - SLOT_BITS'(fifo_pop);
-      credits_outstanding <= credits_outstanding + SLOT_BITS'(credit_out_q) - SLOT_BITS'(beat_take);
+      credits_outstanding <= credits_outstanding + SLOT_BITS'(credit_q) - SLOT_BITS'(beat_take);
     end
   end
 
