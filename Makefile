@@ -88,12 +88,22 @@ $(eval $(call slice_stage,cts,place.odb,$(SLICE_SDC)))
 $(eval $(call slice_stage,route,cts.odb,$(SLICE_SDC)))
 $(eval $(call slice_stage,final,route.odb,$(SLICE_SDC) scripts/abstract_pins.py))
 
-# Gate test
-# The place stage must stop on a constraint that names a missing port.
+# Gate tests
+# The place stage must stop on a constraint that names a missing port, and
+# the clock-tree stage on a hold row that asks for more than it reached.
 GATE_CASE := tests/cases/gates_missing_port.sdc
-test-gates: $(SLICE_DIR)/scan.odb
+GATE_HOLD_CASE := tests/cases/gates_hold_pending
+GATE_HOLD_DIR := $(SLICE_DIR)/test_gates
+test-gates: $(SLICE_DIR)/scan.odb $(SLICE_DIR)/place.odb
 	! $(SLICE_ENV) SDC_FILE=$(GATE_CASE) $(PNR_RUN) -log $(SLICE_DIR)/test_gates.log flow/slice/place.tcl >/dev/null 2>&1 && \
 	  grep -q "gate: sdc_matches failed" $(SLICE_DIR)/test_gates.log && echo "test-gates: the place stage stopped at sdc_matches as expected"
+	@rm -rf $(GATE_HOLD_DIR) && mkdir -p $(GATE_HOLD_DIR)
+	cp $(SLICE_DIR)/place.odb $(GATE_HOLD_DIR)/place.odb
+	! $(SLICE_ENV) RESULT_DIR=$(GATE_HOLD_DIR) FLOW_PENDING=$(GATE_HOLD_CASE) $(PNR_RUN) -log $(GATE_HOLD_DIR)/cts.log \
+	  flow/slice/cts.tcl >/dev/null 2>&1 && \
+	  grep -q "gate: flow_slack_nba_slice_cts passed" $(GATE_HOLD_DIR)/cts.log && \
+	  grep -q "gate: flow_hold_nba_slice_cts failed" $(GATE_HOLD_DIR)/cts.log && \
+	  echo "test-gates: the clock-tree stage stopped at its hold row as expected"
 
 floorplan-slice: $(SLICE_DIR)/scan.odb
 grid-slice: $(SLICE_DIR)/grid.odb

@@ -28,7 +28,7 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/nba_slice.toml --early $(SLICE_DIR)/placed.def --out build/signoff/ci_slice_early
 	$(SIGNOFF) run signoff/nba_top.toml --early $(TOP_DIR)/placed.def --out build/signoff/ci_top_early
 
-# Floorplan, scan and Vt targets of the placed layouts
+# Floorplan, scan and Vt targets of the placed layouts, and Vt of the final ones
 ci-checks: ci-flow
 	python3 scripts/check_floorplan.py $(SLICE_DIR)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --settings $(TECH_DIR)/tech.tcl flow/slice/*.tcl --chains 1
@@ -36,6 +36,7 @@ ci-checks: ci-flow
 	  --settings flow/top/*.tcl --chains 8
 	python3 scripts/vt_share.py $(SLICE_DIR)/placed.def
 	python3 scripts/vt_share.py $(TOP_DIR)/placed.def
+	$(MAKE) vt-share
 	$(MAKE) scan-slice-check four-state-check test-abstract-pins test-memory-check test-m1-notch
 	$(MAKE) scan-top-check four-state-netlist-check
 
@@ -66,11 +67,23 @@ signoff:
 
 signoff-slice:
 	$(SIGNOFF) run signoff/nba_slice.toml
-	$(MAKE) equiv-slice scan-slice-check four-state-check
+	$(MAKE) equiv-slice scan-slice-check four-state-check vt-share-slice
 
 signoff-top-layout:
 	$(MAKE) final-top
-	$(MAKE) equiv-top scan-top-check four-state-netlist-check flat-timing clock-report rc-fit-top
+	$(MAKE) equiv-top scan-top-check four-state-netlist-check flat-timing clock-report rc-fit-top vt-share-top
+
+# SLVT share of each level's final layout
+# Every stage after placement repairs with SLVT cells too, so the share
+# is judged on the routed, repaired and filled DEF.
+.PHONY: vt-share vt-share-slice vt-share-top
+vt-share: vt-share-slice vt-share-top
+
+vt-share-slice: $(SLICE_DIR)/final.odb scripts/vt_share.py
+	python3 scripts/vt_share.py $(SLICE_DIR)/final.def
+
+vt-share-top: $(TOP_DIR)/final.def scripts/vt_share.py
+	python3 scripts/vt_share.py $(TOP_DIR)/final.def
 
 # The check must stop on a machine without swap.
 test-memory-check:
