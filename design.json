@@ -59,7 +59,8 @@
       "+test=domain_resets",
       "+test=errors",
       "+test=scores",
-      "+test=port_stage"
+      "+test=port_stage",
+      "+test=credit_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,8 @@
       "+test=value",
       "+test=loads",
       "+test=reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=credit_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -377,6 +377,7 @@ package nba_model_pkg;
     longint last_due = -1;
     bit stray_request = 0;
     beat_t stray_data = '0;
+    bit stray_last = 0;
     bit was_open = 0;
     int credits = 0;
     int beats_sent = 0;
@@ -437,6 +438,7 @@ package nba_model_pkg;
       end else if (stray_request) begin
         stray_request = 0;
         valid = 1;
+        last = stray_last;
         data = stray_data;
       end
     endfunction

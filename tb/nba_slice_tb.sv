@@ -213,6 +213,10 @@ module nba_slice_tb;
   int row_errors_expected = 0;
   int row_errors_seen = 0;
 
+  // start pulse and credits of the last operation
+  longint start_edge = -1;
+  longint credit_times[$];
+
   // ring stops by ring index 0 to 7; index i holds the stop of ring_position(i)
   typedef struct {
     bit valid;
@@ -316,6 +320,8 @@ module nba_slice_tb;
     end else if (reset_seen && sampled_row_open !== 1'b1)
       fail($sformatf("row_open %b %0d cycles after the reset, expected 1", sampled_row_open, cycle - reset_last));
     if (!armed) return;
+
+    if (sampled_row_credit === 1'b1) credit_times.push_back(cycle);
 
     // status
     if (sampled_sts_row_error === 1'b1) row_errors_seen++;
@@ -692,6 +698,7 @@ module nba_slice_tb;
 
       bank.latency_low = op.latency_low;
       bank.credits = 0;
+      credit_times.delete();
       bank.latency_high = op.latency_high;
       if (op.mode == MODE_PROJECTION || op.mode == MODE_SCORE) begin
         stimulus::random_beats(64 * op.rows, op.data_kind, rows);
@@ -752,6 +759,7 @@ module nba_slice_tb;
       next_ctl_shift = 5'(op.shift);
       next_ctl_vr_addr = 7'(op.vr_address);
       next_ctl_start = op.members[slice_id];
+      start_edge = cycle;
       if (op.mode == MODE_SCORE) ring_start = 1;
       score_flow = op.mode == MODE_SCORE;
       idle_from = 0;
@@ -1318,6 +1326,88 @@ module nba_slice_tb;
       op.vr_address = 3;
       run(op);
     endtask
+
+    // A beat that arrives without a credit is dropped, also when it is
+    // sampled at the very edge that drives a credit.
+    static task test_credit_edge();
+      operation_t op;
+      load_tokens();
+
+      note("beat without credit sampled at the edge of the first credit, 2 rows");
+      op = make_operation(MODE_PROJECTION, 2);
+      op.latency_high = 1;
+      uncredited_beat(op, 0, 0, 0);
+
+      note("the same beat one edge earlier");
+      uncredited_beat(op, 0, 0, 1);
+
+      note("beat without credit at the first credit after a 1500-cycle res_ready stall, 40 rows");
+      op = make_operation(MODE_PROJECTION, 40);
+      op.latency_high = 1;
+      uncredited_beat(op, 1500, 1, 0);
+    endtask
+
+    // credit cycle: the first of the operation, or the first after the
+    // longest pause between credits
+    static function longint credit_edge(bit after_pause);
+      longint found = credit_times.size() > 0 ? credit_times[0] : -1;
+      longint longest = 0;
+      if (after_pause)
+        for (int i = 1; i < credit_times.size(); i++)
+          if (credit_times[i] - credit_times[i - 1] > longest) begin
+            longest = credit_times[i] - credit_times[i - 1];
+            found = credit_times[i];
+          end
+      return found;
+    endfunction
+
+    // The bench cannot see a credit before the edge that drives it, so the
+    // operation runs twice. The first run finds that credit's cycle relative
+    // to the start pulse. The second run sends the uncredited beat so that
+    // it is sampled at the credit's driving edge, or `early` edges before
+    // it. Both runs stall res_ready from the same edge.
+    static task uncredited_beat(operation_t op, int stall, bit after_pause, int early);
+      longint offset, stray_cycle, aimed, seen;
+      chunk_t stray = stimulus::random_chunk(0);
+
+      // find the credit
+      prepare(op);
+      start(op);
+      stall_left = stall;
+      finish();
+      offset = credit_edge(after_pause) - start_edge;
+      note($sformatf("credit %0d cycles after the start pulse", offset));
+
+      // Send the beat two cycles before the credit is seen. A credit driven
+      // at edge t is seen in the cycle after edge t + 1, and a beat set in a
+      // cycle is sampled at the edge that ends that cycle.
+      prepare(op);
+      stray_cycle = cycle + offset - 2 - longint'(early);
+      fork
+        begin
+          start(op);
+          stall_left = stall;
+        end
+        begin
+          while (cycle < stray_cycle) @(tick);
+          if (cycle != stray_cycle)
+            fail($sformatf("uncredited beat planned for cycle %0d, now %0d", stray_cycle, cycle));
+          bank.stray_data = stray[127:0];
+          bank.stray_last = 1'b1;
+          bank.stray_request = 1;
+        end
+      join
+      row_errors_expected++;
+      finish();
+
+      // check that the beat met the edge it was aimed at
+      aimed = stray_cycle + 2 + longint'(early);
+      seen = credit_edge(after_pause);
+      if (bank.stray_request) fail("the bank never sent the uncredited beat");
+      if (seen != aimed)
+        fail($sformatf("credit seen at cycle %0d, the uncredited beat was aimed at the credit of cycle %0d", seen,
+                       aimed));
+    endtask
   endclass
 
   // Run
@@ -1348,6 +1438,7 @@ module nba_slice_tb;
       "loads": flow::test_loads();
       "reset": flow::test_reset();
       "errors": flow::test_errors();
+      "credit_edge": flow::test_credit_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -234,6 +234,7 @@ module nba_top_tb;
   // operation tracking
   logic [7:0] credit_window = '0;
   longint first_credit[8];
+  longint credit_times[8][$];
   bit op_active = 0;
   bit op_aborted = 0;
   int cfg_cycles_busy = 0;
@@ -245,6 +246,7 @@ module nba_top_tb;
   bit axi_read_waiting = 0;
   bit axi_skew = 0;
   bit axi_slow_response = 0;
+  longint axi_write_edge = -1;
 
   bit run_ended = 0;
 
@@ -431,7 +433,10 @@ module nba_top_tb;
 
     // bank credits
     for (int s = 0; s < 8; s++)
-      if (sampled_row_credit[s] === 1'b1 && first_credit[s] < 0) first_credit[s] = cycle;
+      if (sampled_row_credit[s] === 1'b1) begin
+        if (first_credit[s] < 0) first_credit[s] = cycle;
+        credit_times[s].push_back(cycle);
+      end
   endtask
 
   task automatic check_egress_beat();
@@ -661,7 +666,10 @@ module nba_top_tb;
         end
         if (address_delay > 0) address_delay--;
         if (data_delay > 0) data_delay--;
-        if (address_done && data_done) break;
+        if (address_done && data_done) begin
+          axi_write_edge = cycle;
+          break;
+        end
         if (++guard > 200) begin
           fail($sformatf("AXI4-Lite write to %h not accepted", address));
           axi_drop();
@@ -927,6 +935,7 @@ module nba_top_tb;
         banks[s].latency_low = op.latency_low;
         banks[s].latency_high = op.latency_high;
         first_credit[s] = -1;
+        credit_times[s].delete();
         if (!op.members[s]) continue;
         if (op.mode == MODE_PROJECTION || op.mode == MODE_SCORE) begin
           for (int b = 0; b < 64 * op.rows; b++) begin
@@ -1721,6 +1730,93 @@ module nba_top_tb;
                          first_credit[s], earliest));
       end
     endtask
+
+    // A beat that arrives without a credit is dropped, also when it is
+    // sampled at the very edge that drives a credit.
+    static task test_credit_edge();
+      operation_t op;
+      load_tokens(8'h08);
+
+      note("beat without credit sampled at the edge of the first credit, slice 3, 2 rows");
+      op = make_operation(MODE_PROJECTION, 8'h08, 2);
+      op.latency_high = 1;
+      uncredited_beat(op, 3, 0, 0, 0);
+
+      note("the same beat one edge earlier");
+      uncredited_beat(op, 3, 0, 0, 1);
+
+      note("beat without credit at the first credit after a 1500-cycle egress stall, 40 rows");
+      op = make_operation(MODE_PROJECTION, 8'h08, 40);
+      op.latency_high = 1;
+      uncredited_beat(op, 3, 1500, 1, 0);
+    endtask
+
+    // credit cycle of slice s: the first of the operation, or the first
+    // after the longest pause between credits
+    static function longint credit_edge(int s, bit after_pause);
+      longint found = credit_times[s].size() > 0 ? credit_times[s][0] : -1;
+      longint longest = 0;
+      if (after_pause)
+        for (int i = 1; i < credit_times[s].size(); i++)
+          if (credit_times[s][i] - credit_times[s][i - 1] > longest) begin
+            longest = credit_times[s][i] - credit_times[s][i - 1];
+            found = credit_times[s][i];
+          end
+      return found;
+    endfunction
+
+    // The bench cannot see a credit before the edge that drives it, so the
+    // operation runs twice. The first run finds that credit's cycle relative
+    // to the START handshake. The second run sends the uncredited beat so
+    // that it is sampled at the credit's driving edge, or `early` edges
+    // before it. Both runs stall the egress from the same edge.
+    static task uncredited_beat(operation_t op, int slice, int stall, bit after_pause, int early);
+      longint start_edge, offset, aimed, seen;
+      longint stray_cycle = -1;
+      chunk_t stray = stimulus::random_chunk(0);
+
+      // find the credit
+      begin_operation(op);
+      start_edge = axi_write_edge;
+      egress_stall_left = stall;
+      finish_operation();
+      offset = credit_edge(slice, after_pause) - start_edge;
+      note($sformatf("credit %0d cycles after the START handshake", offset));
+
+      // Send the beat two cycles before the credit is seen. A credit driven
+      // at edge t is seen in the cycle after edge t + 1, and a beat set in a
+      // cycle is sampled at the edge that ends that cycle.
+      prepare(op);
+      reg_read(REG_BUSY_CYCLES, busy_cycles_before);
+      start_edge = axi_write_edge;
+      fork
+        begin
+          start(1);
+          egress_stall_left = stall;
+        end
+        begin
+          while (axi_write_edge == start_edge) @(tick);
+          stray_cycle = axi_write_edge + offset - 2 - longint'(early);
+          while (cycle < stray_cycle) @(tick);
+          if (cycle != stray_cycle)
+            fail($sformatf("uncredited beat planned for cycle %0d, now %0d", stray_cycle, cycle));
+          banks[slice].stray_data = stray[127:0];
+          banks[slice].stray_last = 1'b1;
+          banks[slice].stray_request = 1;
+        end
+      join
+      registers.error_event(ERROR_ROW_PROTOCOL);
+      finish_operation();
+
+      // check that the beat met the edge it was aimed at
+      aimed = stray_cycle + 2 + longint'(early);
+      seen = credit_edge(slice, after_pause);
+      if (banks[slice].stray_request) fail("the bank never sent the uncredited beat");
+      if (seen != aimed)
+        fail($sformatf("credit seen at cycle %0d, the uncredited beat was aimed at the credit of cycle %0d", seen,
+                       aimed));
+      clear_errors();
+    endtask
   endclass
 
   initial begin : axi_master
@@ -1765,6 +1861,7 @@ module nba_top_tb;
       "errors": flow::test_errors();
       "scores": flow::test_scores();
       "port_stage": flow::test_port_stage();
+      "credit_edge": flow::test_credit_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
