@@ -60,7 +60,8 @@
       "+test=errors",
       "+test=scores",
       "+test=port_stage",
-      "+test=credit_edge"
+      "+test=credit_edge",
+      "+test=start_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1817,6 +1817,122 @@ module nba_top_tb;
                        aimed));
       clear_errors();
     endtask
+
+    // A START whose write meets a one-cycle core reset is refused, aborted
+    // with nothing of it run, or run as a normal operation.
+    static task test_start_reset();
+      operation_t op;
+      load_tokens(8'hFF);
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      op = make_operation(MODE_PROJECTION, 8'hFF, 2);
+
+      note("START with core_rst_n sampled low at the one edge after its handshake");
+      start_with_core_reset(op, 1);
+
+      // Offsets stay below the delay from the handshake to the first credit,
+      // so that the reset reaches the slices before any credit and the banks
+      // need no rows until the outcome is known.
+      for (int offset = -3; offset <= 3; offset++) begin
+        if (offset == 1) continue;
+        if (offset < 0) note($sformatf("START with core_rst_n sampled low %0d edges before its handshake", -offset));
+        else if (offset == 0) note("START with core_rst_n sampled low at its handshake");
+        else note($sformatf("START with core_rst_n sampled low %0d edges after its handshake", offset));
+        start_with_core_reset(op, offset);
+      end
+
+      note("operation after the resets");
+      run_operation(op);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+    endtask
+
+    // Write START with AW and W taken at edge h, and drive core_rst_n low
+    // for one cycle so that it is sampled low only at edge h + offset.
+    static task start_with_core_reset(operation_t op, int offset);
+      logic [1:0] response = 'x;
+      logic [31:0] data;
+      bit responded = 0;
+      bit runs = 0;
+      longint handshake;
+
+      program_registers(op);
+      reg_read(REG_BUSY_CYCLES, busy_cycles_before);
+      wait_cfg_edge();
+      handshake = cycle + 8;
+
+      // drive the write and the pulse
+      do begin
+        @(tick);
+        if (cycle == handshake - 2) begin
+          next_axil_awvalid = 1'b1;
+          next_axil_awaddr = REG_CONTROL;
+          next_axil_wvalid = 1'b1;
+          next_axil_wdata = 32'h1;
+          next_axil_wstrb = 4'hF;
+        end
+        if (cycle == handshake) begin
+          if (!cfg_edge || sampled_axil_awready !== 1'b1 || sampled_axil_wready !== 1'b1)
+            fail($sformatf("START write not taken at cycle %0d: cfg edge %b, awready %b, wready %b", cycle, cfg_edge,
+                           sampled_axil_awready, sampled_axil_wready));
+          next_axil_awvalid = 1'b0;
+          next_axil_wvalid = 1'b0;
+          next_axil_bready = 1'b1;
+          axi_write_waiting = 1;
+        end else if (cycle > handshake && cfg_edge && sampled_axil_bvalid === 1'b1) begin
+          response = sampled_axil_bresp;
+          next_axil_bready = 1'b0;
+          axi_write_waiting = 0;
+          responded = 1;
+        end
+        if (cycle == handshake + offset - 1) next_core_rst_n = 1'b0;
+        if (cycle == handshake + offset) next_core_rst_n = 1'b1;
+        if (cycle > handshake + 40) begin
+          fail("no write response for START");
+          axi_drop();
+          break;
+        end
+      end while (!responded || cycle <= handshake + offset);
+      wait_core_out_of_reset();
+      cycles(4);
+
+      // judge the outcome by the response and ERROR.ABORT
+      reg_read(REG_ERROR, data);
+      if (response === RESP_SLVERR) begin
+        note("START refused");
+        registers.error_event(ERROR_START_REFUSED);
+      end else if (response !== RESP_OKAY) begin
+        fail($sformatf("START answered %b", response));
+      end else if (data[ERROR_ABORT] === 1'b1) begin
+        note("START accepted and aborted");
+        cfg_cycles_since_start = 0;
+        registers.error_event(ERROR_ABORT);
+      end else begin
+        note("START accepted after the reset, operation runs");
+        runs = 1;
+        cfg_cycles_since_start = 0;
+        op_active = 1;
+        op_aborted = 0;
+        cfg_cycles_busy = int'((cycle - handshake) / 2);
+        prepare(op);
+        finish_operation();
+      end
+
+      // check that nothing runs after a refused or aborted START
+      // No rows or results are expected, so the edge checks flag any credit
+      // or egress beat.
+      if (!runs) begin
+        cycles(ROW_OPEN_QUIET + 40);
+        check_status(0, '0);
+        cycles(300);
+        check_status(0, '0);
+        check_banks();
+      end
+      reg_check(REG_ERROR);
+      reg_check(REG_IRQ_STATUS);
+      reg_check(REG_OP_COUNT);
+      check_irq();
+      reg_write(REG_ERROR, 32'hF);
+      reg_write(REG_IRQ_STATUS, 32'h3);
+    endtask
   endclass
 
   initial begin : axi_master
@@ -1862,6 +1978,7 @@ module nba_top_tb;
       "scores": flow::test_scores();
       "port_stage": flow::test_port_stage();
       "credit_edge": flow::test_credit_edge();
+      "start_reset": flow::test_start_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
