@@ -197,8 +197,8 @@ synchronizer on ``core_clk``. The top's core logic is in reset from the second
 edge after its pin falls until the second edge after the pin rises. The ring
 stops follow one cycle later and the slices two cycles later. Keep
 ``core_clk`` running while a reset is asserted, because the registers past the
-synchronizers reset on a clock edge. A pulse shorter than one ``core_clk``
-period can be missed.
+synchronizers reset on a clock edge. A ``core_rst_n`` pulse shorter than one
+``core_clk`` period, or a ``cfg_rst_n`` pulse shorter than two, can be missed.
 
 At power-up, assert both resets together with ``core_clk`` running. The
 ``cfg_clk`` divider phase is cleared only while both are asserted, and the clock
@@ -209,12 +209,14 @@ After that, either reset may be asserted alone in mid-traffic. Observe the
 following when a reset ends:
 
 * After a cfg reset, START is refused with SLVERR for the first 8 ``cfg_clk``
-  cycles, and an AXI4-Lite transfer that was in progress is lost and must be
-  repeated.
+  cycles. A write whose BVALID had not risen before the reset must be repeated,
+  and a repeated START is refused while the operation that it started runs.
 * After a core reset, ``row_open`` stays low for 16 more cycles, and the host
   must start a new ingress packet with a header.
 * While the core domain is in reset, START is refused with SLVERR, and a running
-  operation ends with ``ERROR.ABORT`` set.
+  operation ends with ``ERROR.ABORT`` set. A START that takes effect as the core
+  domain enters reset is answered with OKAY, but nothing of it runs and
+  ``ERROR.ABORT`` is set for it.
 
 The interface specification (Resets) gives the full effect of a reset of
 either domain alone.

@@ -147,13 +147,34 @@ Slice memories
 Every memory is single-ported. Where requests meet on one memory, the fixed
 priority is: the running operation first, then the row stager, then the load
 port. The stager writes only the half that no consumer holds, so its writes never
-meet a read. A load whose target memory the running operation uses waits in the
-slice's one-beat load buffer, with ``ld_ready`` low, until the operation has
-ended. The operation uses ``T[e]`` during projection and score, ``T[0]`` during
-value projection, ``VW[OP_VW_SEL]`` during value projection and score times
-value, and ``ST`` during score times value. A load to any other memory proceeds
-during an operation. A waiting beat holds back every later beat, so loads reach
-the memories in the order sent. No memory is accessed twice in one cycle.
+meet a read. The operation uses ``T[e]`` during projection and score, ``T[0]``
+during value projection, ``VW[OP_VW_SEL]`` during value projection and score
+times value, and ``ST`` during score times value. No memory is accessed twice in
+one cycle.
+
+A load whose target memory the running operation uses waits in the slice's
+one-beat load buffer, with ``ld_ready`` low, until the slice has computed its
+last result of the operation (that result may still wait in the result FIFO).
+Every later beat to that slice waits behind it, so loads reach each memory in the
+order sent. Beats to other slices can pass it until the buffers on the way to the
+waiting slice are full. These hold 2 more beats for slices 2 and 3, 4 for slices
+0, 1, 4 and 5, and 6 for slices 6 and 7. From then on the ingress takes nothing
+until the waiting beat is written. Keep taking egress beats meanwhile,
+because the operation ends only as its results leave.
+
+A load and a START are ordered only by time, and no status shows that a load has
+landed. The member slices sample ``ctl_start`` 3 ``core_clk`` cycles after the
+edge at which the START takes effect. A load beat that a slice took before that
+edge is seen by the operation, and one taken at that edge or later is not. A
+beat reaches slices 2 and 3 one cycle, slices 0, 1, 4 and 5 two cycles, and
+slices 6 and 7 three cycles after the ingress takes it, unless it waits behind
+earlier beats. It can wait behind a value-weight or score-tile beat, because the
+slice writes those at one word a cycle. When no earlier write response holds the
+START back, it takes effect one ``cfg_clk`` cycle after its later handshake (AW
+or W). At every slice, a load beat that the ingress takes no later than one
+``core_clk`` cycle after that handshake is then seen, if it has not waited, and
+one taken 4 or more cycles after the handshake is not. Of a load whose beats fall
+in between, the operation sees a prefix in beat order.
 
 Row-burst port (per slice)
 --------------------------
@@ -199,12 +220,14 @@ sets ``ERROR.ROW_PROTOCOL`` and is otherwise ignored (the beat count alone frame
 rows, and a beat without credit is dropped).
 
 ``row_open`` is low while the slice is in reset and for 16 cycles after the reset
-ends. When ``row_open`` falls, the bank drops the rest of any partial row, voids
-its unused credits and launches no further beat. Beats that the bank launched
-before the fall arrive no later than 10 cycles after it (the same bound as the
-credit-to-beat delay). The stager ignores every beat while ``row_open`` is low,
-so beats in flight at a reset never reach a row. After ``row_open`` rises the
-stager grants credits from zero.
+ends, and high at all other times. When ``row_open`` falls, the bank drops the
+rest of any partial row, voids its unused credits and launches no further beat.
+Beats that the bank launched before the fall arrive no later than 10 cycles
+after it (the same bound as the credit-to-beat delay). The stager ignores every
+beat while ``row_open`` is low, and raises no row protocol error for it, so beats
+in flight at a reset never reach a row. A beat sampled at the edge at which
+``row_open`` rises is the exception. It has no credit and is a row protocol
+error. After ``row_open`` rises the stager grants credits from zero.
 
 Each staging half holds two rows (one weight macro of each engine). The stager
 fills half 0, then half 1, and so on, and fills a half only after its consumer
@@ -332,11 +355,18 @@ is low.
 
 A train is the chunks that one stop injects in one turn: two whole K rows (64
 chunks, one weight macro), or one row if it is the stop's last and
-``OP_ROWS`` is odd. A slice whose K rows are not yet staged offers nothing and
-the stop keeps the turn. A slice that is not a member, that is idle, that is in
-another operation, or that has injected all of its ``OP_ROWS`` rows offers pass.
-The ring therefore carries 64 chunks in 65 cycles in steady state, and every
-member sees the trains in ring order starting with slice 0.
+``OP_ROWS`` is odd. A K row's chunks travel on the ring in head order, 0 to 31.
+A slice whose K rows are not yet staged offers nothing and the stop keeps the
+turn. A slice that is not a member, that is idle, that is in another operation,
+or that has injected all of its ``OP_ROWS`` rows offers pass. Every member sees
+the trains in ring order starting with slice 0.
+
+The turn leaves a stop with the last chunk of its train and moves one hop a
+cycle, so in every round of trains it also crosses the stops between the
+members. With ``M`` members, two or more, a round takes ``64M + 8`` cycles in
+steady state: 64 chunks in 65 cycles with all eight slices as members, 0.970 of
+a chunk a cycle with four and 0.941 with two. A single member is held to half a
+chunk a cycle by its row-burst port.
 
 ``ring_hold`` reaches every stop and every slice from the collector with the
 same registered latency, so all stops and slices freeze in the same cycle.
@@ -411,11 +441,14 @@ AXI4-Lite register block (top)
 
 The register block runs on ``cfg_clk``. The port has 12-bit addresses and 32-bit
 data, without ``AxPROT``. A write takes place once both its address and data
-have arrived, in either order; the block takes one write and one read at a time,
-and answers a write on B and a read on R one ``cfg_clk`` cycle or more later. A
-read and a write that complete in the same cycle on one register: the read
-returns the value from before the write. Bytes whose ``axil_wstrb`` bit is low
-are not written. Unmapped addresses read as zero and ignore writes, with OKAY.
+have arrived, in either order, and the block answers a write on B and a read on
+R one ``cfg_clk`` cycle or more later. It holds one more write's address and
+data while a write response waits, and takes a read only when no read response
+waits. A write takes effect at the ``cfg_clk`` edge at which BVALID rises for
+it. A read returns the value from before the ``cfg_clk`` edge of its AR
+handshake, so it does not see a write that takes effect at that same edge. Bytes
+whose ``axil_wstrb`` bit is low are not written. Unmapped addresses read as zero
+and ignore writes, with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -477,15 +510,22 @@ are not written. Unmapped addresses read as zero and ignore writes, with OKAY.
      - RO
      - ``cfg_clk`` cycles with BUSY high since the cfg reset
 
+CONTROL reads as zero. Bits outside the listed fields read as zero, and writing
+them has no effect, so a CONTROL write starts an operation whenever bit 0 is 1.
+
 Every RW and RW1C register resets to zero. ``axil_irq`` is high while
-``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``IRQ_STATUS.ERROR`` is set whenever an
-ERROR bit is set.
+``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``IRQ_STATUS.ERROR`` is set at every
+event that sets an ERROR bit, also when that bit is already set.
 
 Starting an operation. A write of 1 to START is accepted with OKAY only when
 BUSY is low, the core domain is out of reset, and the block has sampled the live
-status for at least 8 ``cfg_clk`` cycles since its own reset or the last start.
-Otherwise it is answered with SLVERR, sets ``ERROR.START_REFUSED`` and starts
-nothing. BUSY is live: it is high while a start is on its way to the slices or
+status for 8 ``cfg_clk`` cycles since its own reset or the last accepted START.
+The START must therefore take effect 9 or more ``cfg_clk`` cycles after the edge
+that ends the register block's reset, or after the edge at which the last
+accepted START took effect. Otherwise it is answered with SLVERR, sets
+``ERROR.START_REFUSED`` and starts nothing. A START with ``OP_SLICES`` or
+``OP_ROWS`` zero is accepted like any other and completes with DONE and
+OP_COUNT. BUSY is live: it is high while a start is on its way to the slices or
 while any slice is busy, a chunk is on the ring, or a result is anywhere between
 a slice and the egress port. An operation is complete when BUSY falls after an
 accepted start; this sets ``IRQ_STATUS.DONE`` and increments OP_COUNT.
@@ -526,9 +566,13 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may change at any time. Each
 is taken through a two-flop synchronizer on ``core_clk``. Past the synchronizers
-every register resets synchronously. Every clock gate is open while its domain
-is in reset, and ``cfg_clk`` keeps running through a reset of either domain
-alone. The divider phase is cleared only while both domains are in reset.
+every register resets synchronously. A ``core_rst_n`` pulse shorter than one
+``core_clk`` period, or a ``cfg_rst_n`` pulse shorter than two, can be missed.
+The register block samples its synchronized reset only at ``cfg_clk`` edges, and
+a ``cfg_rst_n`` pulse resets it either fully or not at all. Every clock gate is
+open while its domain is in reset, and ``cfg_clk`` keeps running through a reset
+of either domain alone. The divider phase is cleared only while both domains are
+in reset.
 
 Each part of a domain is in reset for a window of cycles that follows the
 synchronizer by a fixed number of register stages:
@@ -567,22 +611,33 @@ Reset of the core domain alone:
   the ingress drops the rest of any packet (the host sends a new header after
   the reset).
 * A running operation ends: BUSY falls, ``ERROR.ABORT`` and
-  ``IRQ_STATUS.ERROR`` are set, and DONE is not set.
+  ``IRQ_STATUS.ERROR`` are set. DONE is not set, and OP_COUNT does not count the
+  operation.
 * ``row_open`` falls at every slice (see `Row-burst port (per slice)`_).
-* START is refused with SLVERR while the core is in reset. Register reads and
-  writes other than START work as usual.
+* START is refused with SLVERR if the core logic of the top is in reset at any
+  time in the ``cfg_clk`` cycle before the edge at which the START would take
+  effect. Register reads and writes other than START work as usual.
+* A START that takes effect at the edge at which the core logic of the top
+  enters reset, or one ``core_clk`` cycle before it, is answered with OKAY but
+  nothing of it runs. ``ERROR.ABORT`` and ``IRQ_STATUS.ERROR`` are set for it,
+  DONE is not set, and OP_COUNT does not count it.
 * The token, value-weight, score-tile and value-result memories keep their
   content.
 
 Reset of the cfg domain alone:
 
 * The register block returns to its reset state: every OP register, IRQ_ENABLE,
-  IRQ_STATUS, ERROR and the counters read zero. An AXI4-Lite transfer in
-  progress is lost; the master repeats it after the reset.
-* A running operation continues with the fields that its slices copied. BUSY
-  stays high until it ends, and its end sets neither DONE nor OP_COUNT.
-* A START in the first 8 ``cfg_clk`` cycles after the reset, or while BUSY is
-  high, is refused with SLVERR.
+  IRQ_STATUS, ERROR and the counters read zero.
+* A write whose BVALID had not risen before the reset is lost and must be
+  repeated. One whose BVALID had risen has taken effect, even though its
+  response is lost. A write that takes effect at the very edge at which the
+  register block enters reset is the exception. It takes effect, but its BVALID
+  is held low.
+* A START that took effect runs, and a repeated START is refused while it runs.
+  The operation continues with the fields that its slices copied. BUSY stays
+  high until it ends, and its end sets neither DONE nor OP_COUNT.
+* A START that would take effect within 8 ``cfg_clk`` cycles of the end of the
+  reset, or while BUSY is high, is refused with SLVERR.
 
 Test ports
 ----------

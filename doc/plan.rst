@@ -612,7 +612,7 @@ Latency and throughput
    * - Last staging read to result at the slice port
      - 7 cycles (E1 to E7)
      - at most 9
-   * - Ring, steady state
+   * - Ring, steady state, all eight slices as members
      - 64 chunks in 65 cycles, 0.985 of a chunk a cycle
      - ``dot_rate`` at least 0.95
    * - Score egress, ENGINES = 2
@@ -630,6 +630,9 @@ the train rule. The stop that holds the turn injects two whole K rows (64 chunks
 one weight macro's content) and passes the turn downstream in ring order. The
 first free slot reaches the next stop one cycle after the train ends, so 64
 chunks take 65 cycles. A stop whose slice offers pass hands the turn on at once.
+With fewer members the turn also crosses the stops between them, so a round of
+``M`` trains takes ``64M + 8`` cycles: 0.970 of a chunk a cycle with four
+members and 0.941 with two.
 The throughput figure is the number of 32-element dot products retired per
 engine per cycle over the sustained window of the workload, which the top
 testbench prints as ``FIGURE dot_rate``. The ring's 64/65 leaves 0.035 below it
