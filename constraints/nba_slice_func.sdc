@@ -29,7 +29,14 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 if {!([info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS))} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+# Load the outputs as the top does
+# The top's nets from these pins carry up to 31 fF on the ring outputs (21 fF
+# at the 90th percentile), 17 fF on the results and ld_ready, 10 fF on the
+# row outputs and 6 fF on the status. Drivers sized for 4 fF left up to
+# 250 ps of slew at the top.
+set_load 22 [get_ports {ring_tx_valid ring_tx_data* ring_tx_tag* scan_out}]
+set_load 12 [get_ports {res_valid res_data* res_user ld_ready row_credit row_open}]
+set_load 6 [get_ports {sts_busy sts_row_error}]
 
 # budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
