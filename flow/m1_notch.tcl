@@ -176,8 +176,9 @@ proc rule_marker_nets {report} {
 # Route each notched net again. Where that leaves opens (the router then
 # finds more nets than tracks at a pin in the strip), the nets within half
 # a micron of each open are routed again, and so are the nets of any
-# design-rule marker, as often as tries allows. Returns the notches that
-# remain.
+# design-rule marker, as often as tries allows. Each try routes every net
+# of the tries before it as well, because routing a notched net alone again
+# reopened what its neighbours had closed. Returns the notches that remain.
 proc mend_m1_notches {route_args report {tries 5}} {
   set block [ord::get_db_block]
   set notches [find_m1_notches]
@@ -198,8 +199,10 @@ proc mend_m1_notches {route_args report {tries 5}} {
     set marked [rule_marker_nets $report]
     puts "m1 notches: try $try routed [llength $nets] nets again; [llength $notches] notches,\
       [expr {[llength $opens] / 2}] opens and [llength $marked] nets with rule markers remain"
-    set nets [lmap notch $notches {$block findNet [lindex $notch 0]}]
-    set more $marked
+    if {[llength $notches] == 0 && [llength $opens] == 0 && [llength $marked] == 0} {
+      break
+    }
+    set more [concat [lmap notch $notches {$block findNet [lindex $notch 0]}] $marked]
     if {[llength $opens] > 0} {
       lappend more {*}[nets_near $opens 500]
     }
