@@ -141,6 +141,57 @@ proc nets_near {points reach} {
   return $found
 }
 
+# Move a cell by one site to the right or left, where the row has room
+# for it, and return the nets on its pins; none where it cannot move
+proc shift_by_site {inst} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set site [$master getSite]
+  if {$site eq "NULL"} {
+    return {}
+  }
+  set step [$site getWidth]
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set core [$block getCoreArea]
+  foreach dx [list $step [expr {-$step}]] {
+    set nx0 [expr {$x0 + $dx}]
+    set nx1 [expr {$x1 + $dx}]
+    if {$nx0 < [$core xMin] || $nx1 > [$core xMax]} {
+      continue
+    }
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      if {[$obox xMin] < $nx1 && [$obox xMax] > $nx0 && [$obox yMin] < $y1 && [$obox yMax] > $y0} {
+        set free 0
+        break
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] $y
+    puts [format "m1 notches: moved %s by %.3f um" [$inst getName] [expr {$dx / double([$block getDefUnits])}]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    return $nets
+  }
+  return {}
+}
+
 # Unroute nets and route them again
 proc reroute_nets {nets route_args} {
   global_route -start_incremental
@@ -178,7 +229,10 @@ proc rule_marker_nets {report} {
 # a micron of each open are routed again, and so are the nets of any
 # design-rule marker, as often as tries allows. Each try routes every net
 # of the tries before it as well, because routing a notched net alone again
-# reopened what its neighbours had closed. Returns the notches that remain.
+# reopened what its neighbours had closed. A notch that is still there
+# after its neighbours were routed again moves its cell by a site, which
+# gives the router another way into the pin. Returns the notches that
+# remain.
 proc mend_m1_notches {route_args report {tries 5}} {
   set block [ord::get_db_block]
   set notches [find_m1_notches]
@@ -190,6 +244,7 @@ proc mend_m1_notches {route_args report {tries 5}} {
     puts [format "m1 notches: %s at (%.3f, %.3f) um on %s" $net_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] $cell]
   }
   set nets [lmap notch $notches {$block findNet [lindex $notch 0]}]
+  set moved {}
   set try 0
   while {[llength $nets] > 0 && $try < $tries} {
     incr try
@@ -203,6 +258,15 @@ proc mend_m1_notches {route_args report {tries 5}} {
       break
     }
     set more [concat [lmap notch $notches {$block findNet [lindex $notch 0]}] $marked]
+    if {$try > 1} {
+      foreach notch $notches {
+        set inst [notch_instance {*}$notch]
+        if {$inst ne "" && [lsearch -exact $moved $inst] < 0} {
+          lappend moved $inst
+          lappend more {*}[shift_by_site $inst]
+        }
+      }
+    }
     if {[llength $opens] > 0} {
       lappend more {*}[nets_near $opens 500]
     }
