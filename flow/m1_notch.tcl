@@ -141,8 +141,9 @@ proc nets_near {points reach} {
   return $found
 }
 
-# Move a cell by one site to the right or left, where the row has room
-# for it, and return the nets on its pins; none where it cannot move
+# Move a cell by the fewest sites, up to four, to the right or left where
+# the row has room for it, and return the nets on its pins; none where it
+# cannot move
 proc shift_by_site {inst} {
   set block [ord::get_db_block]
   set master [$inst getMaster]
@@ -157,7 +158,11 @@ proc shift_by_site {inst} {
   set x1 [$box xMax]
   set y1 [$box yMax]
   set core [$block getCoreArea]
-  foreach dx [list $step [expr {-$step}]] {
+  set steps {}
+  foreach sites {1 2 3 4} {
+    lappend steps [expr {$sites * $step}] [expr {-$sites * $step}]
+  }
+  foreach dx $steps {
     set nx0 [expr {$x0 + $dx}]
     set nx1 [expr {$x1 + $dx}]
     if {$nx0 < [$core xMin] || $nx1 > [$core xMax]} {
@@ -230,10 +235,10 @@ proc rule_marker_nets {report} {
 # design-rule marker, as often as tries allows. Each try routes every net
 # of the tries before it as well, because routing a notched net alone again
 # reopened what its neighbours had closed. A notch that is still there
-# after its neighbours were routed again moves its cell by a site, which
-# gives the router another way into the pin. Returns the notches that
+# after its neighbours were routed again moves its cell by up to four
+# sites, which gives the router another way into the pin. Returns the notches that
 # remain.
-proc mend_m1_notches {route_args report {tries 5}} {
+proc mend_m1_notches {route_args report {tries 8}} {
   set block [ord::get_db_block]
   set notches [find_m1_notches]
   puts "m1 notches: [llength $notches] found"

@@ -56,10 +56,14 @@ set_input_delay {*}$cfg_mean -min -15 [get_ports {axil_awvalid axil_awaddr* axil
 set_cut_resistance
 source $::env(ECO_HOOK)
 
+# Save the repaired layout, from which the mend below can be tried again
+write_db $build/eco_repaired.odb
+
 # Mend M1 notches over cells' V0 cuts
 # The router widened two pins' M1 on one side above and below a cut on the
 # release's top, which broke V0.M1.AUX.3 at sign-off (run release-1.0).
-# Each such cell moves by a site and its nets are routed again.
+# Each notched net is routed again with its neighbours, and a cell whose
+# notch stays moves by up to four sites.
 source flow/m1_notch.tcl
 set notches [mend_m1_notches $eco_route_args $build/notch_check.rpt]
 gate m1_notches [expr {[llength $notches] == 0}] "[llength $notches] M1 notches over a cut remain"
