@@ -86,8 +86,8 @@ the func miss of margin a shift failure.
 
 Fix. ``flow/hold_vt.tcl`` takes each end under 3 ps of hold at FF on
 extracted wires, with the constraints as written, and gives the buffers on
-its data path the next slower threshold flavour, one at a time, while the
-end's setup and the setup through the buffer stay at or above the
+its data path the flavour that its table names as slower, one at a time,
+while the end's setup and the setup through the buffer stay at or above the
 routed-repair margin of 5 ps. A flavour keeps footprint and pins, so no
 wire changes. From the eco log::
 
@@ -99,6 +99,13 @@ wire changes. From the eco log::
 All 46 swaps were BUFx2 _SL to _R. The 11 ends left under 3 ps have their
 setup at the 5 ps floor. (The log names the ends without their slice; the
 script prints the pin's own name.)
+
+The table of this run stepped SLVT to RVT and RVT to LVT. In the kit the
+order from fast to slow is SLVT, LVT, RVT (BUFx2 at FF: 9.86, 10.97 and
+12.83 ps for the first cell_rise entry), so its swaps skipped LVT, and an
+RVT or LVT buffer got no slower step: RVT went to the faster LVT, a swap
+that always lost hold and was taken back. The table now steps SLVT to LVT
+and LVT to RVT.
 
 Figures
 -------
