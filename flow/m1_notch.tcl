@@ -141,60 +141,102 @@ proc nets_near {points reach} {
   return $found
 }
 
-# Move a cell by the fewest sites, up to four, to the right or left where
-# the row has room for it, and return the nets on its pins; none where it
-# cannot move
+# Whether no cell but those given covers x0 to x1 in the rows from y0 to y1
+proc span_free {x0 x1 y0 y1 skip} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {[lsearch -exact $skip $other] >= 0} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The cell that abuts a cell on its left (direction -1) or right (1) in
+# the same row, or ""
+proc abutting_cell {inst direction} {
+  set box [$inst getBBox]
+  set edge [expr {$direction > 0 ? [$box xMax] : [$box xMin]}]
+  foreach other [[ord::get_db_block] getInsts] {
+    set obox [$other getBBox]
+    if {[$obox yMin] != [$box yMin] || [$obox yMax] != [$box yMax]} {
+      continue
+    }
+    if {($direction > 0 && [$obox xMin] == $edge) || ($direction < 0 && [$obox xMax] == $edge)} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# Move a cell by one site to the right or left, pushing the cells that
+# abut it on that side, at most four, into the next free site. Takes the
+# side with fewer cells to push and returns the nets on the moved cells'
+# pins; none where neither side has room.
 proc shift_by_site {inst} {
   set block [ord::get_db_block]
-  set master [$inst getMaster]
-  set site [$master getSite]
+  set site [[$inst getMaster] getSite]
   if {$site eq "NULL"} {
     return {}
   }
   set step [$site getWidth]
   set box [$inst getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  set core [$block getCoreArea]
-  set steps {}
-  foreach sites {1 2 3 4} {
-    lappend steps [expr {$sites * $step}] [expr {-$sites * $step}]
-  }
-  foreach dx $steps {
-    set nx0 [expr {$x0 + $dx}]
-    set nx1 [expr {$x1 + $dx}]
-    if {$nx0 < [$core xMin] || $nx1 > [$core xMax]} {
-      continue
-    }
-    set free 1
-    foreach other [$block getInsts] {
-      if {$other eq $inst} {
-        continue
-      }
-      set obox [$other getBBox]
-      if {[$obox xMin] < $nx1 && [$obox xMax] > $nx0 && [$obox yMin] < $y1 && [$obox yMax] > $y0} {
-        set free 0
+  set best {}
+  foreach direction {1 -1} {
+    set run [list $inst]
+    set last $inst
+    while {[llength $run] <= 5} {
+      set next [abutting_cell $last $direction]
+      if {$next eq ""} {
         break
       }
+      if {[[$next getMaster] getType] ne "CORE" || [$next getPlacementStatus] ni {PLACED}} {
+        set run {}
+        break
+      }
+      lappend run $next
+      set last $next
     }
-    if {!$free} {
+    if {[llength $run] == 0 || [llength $run] > 5} {
       continue
     }
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + $dx}] $y
-    puts [format "m1 notches: moved %s by %.3f um" [$inst getName] [expr {$dx / double([$block getDefUnits])}]]
-    set nets {}
-    foreach iterm [$inst getITerms] {
+    set lbox [$last getBBox]
+    if {$direction > 0} {
+      set free [span_free [$lbox xMax] [expr {[$lbox xMax] + $step}] [$box yMin] [$box yMax] $run]
+    } else {
+      set free [span_free [expr {[$lbox xMin] - $step}] [$lbox xMin] [$box yMin] [$box yMax] $run]
+    }
+    if {$free && ([llength $best] == 0 || [llength $run] < [llength [lindex $best 1]])} {
+      set best [list $direction $run]
+    }
+  }
+  if {[llength $best] == 0} {
+    puts "m1 notches: no room to move [$inst getName]"
+    return {}
+  }
+  lassign $best direction run
+  set nets {}
+  foreach cell $run {
+    lassign [$cell getLocation] x y
+    $cell setLocation [expr {$x + $direction * $step}] $y
+    foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
         lappend nets $net
       }
     }
-    return $nets
   }
-  return {}
+  puts [format "m1 notches: moved %s by %+.3f um with %d abutting cells" [$inst getName] \
+    [expr {$direction * $step / double([$block getDefUnits])}] [expr {[llength $run] - 1}]]
+  return $nets
 }
 
 # Unroute nets and route them again
@@ -229,16 +271,15 @@ proc rule_marker_nets {report} {
   return $nets
 }
 
-# Route each notched net again. Where that leaves opens (the router then
-# finds more nets than tracks at a pin in the strip), the nets within half
-# a micron of each open are routed again, and so are the nets of any
-# design-rule marker, as often as tries allows. Each try routes every net
-# of the tries before it as well, because routing a notched net alone again
-# reopened what its neighbours had closed. A notch that is still there
-# after its neighbours were routed again moves its cell by up to four
-# sites, which gives the router another way into the pin. Returns the notches that
-# remain.
-proc mend_m1_notches {route_args report {tries 8}} {
+# Move each notched cell by a site, with the cells that abut it on that
+# side, and route the nets of the moved cells again: a moved pin gives the
+# router another way in. Where that leaves opens (the router then finds
+# more nets than tracks at a pin in the strip), the nets within half a
+# micron of each open are routed again, and so are the nets of any
+# design-rule marker and of any notch left, as often as tries allows. Each
+# try routes the nets of the tries before it as well. Returns the notches
+# that remain.
+proc mend_m1_notches {route_args report {tries 12}} {
   set block [ord::get_db_block]
   set notches [find_m1_notches]
   puts "m1 notches: [llength $notches] found"
@@ -248,8 +289,21 @@ proc mend_m1_notches {route_args report {tries 8}} {
     set cell [expr {$inst eq "" ? "no cell" : "[$inst getName] ([[$inst getMaster] getName])"}]
     puts [format "m1 notches: %s at (%.3f, %.3f) um on %s" $net_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] $cell]
   }
-  set nets [lmap notch $notches {$block findNet [lindex $notch 0]}]
-  set moved {}
+  set nets {}
+  foreach notch $notches {
+    set inst [notch_instance {*}$notch]
+    set net [$block findNet [lindex $notch 0]]
+    if {[lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+    if {$inst ne ""} {
+      foreach moved_net [shift_by_site $inst] {
+        if {[lsearch -exact $nets $moved_net] < 0} {
+          lappend nets $moved_net
+        }
+      }
+    }
+  }
   set try 0
   while {[llength $nets] > 0 && $try < $tries} {
     incr try
@@ -263,15 +317,6 @@ proc mend_m1_notches {route_args report {tries 8}} {
       break
     }
     set more [concat [lmap notch $notches {$block findNet [lindex $notch 0]}] $marked]
-    if {$try > 1} {
-      foreach notch $notches {
-        set inst [notch_instance {*}$notch]
-        if {$inst ne "" && [lsearch -exact $moved $inst] < 0} {
-          lappend moved $inst
-          lappend more {*}[shift_by_site $inst]
-        }
-      }
-    }
     if {[llength $opens] > 0} {
       lappend more {*}[nets_near $opens 500]
     }

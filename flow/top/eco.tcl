@@ -62,8 +62,8 @@ write_db $build/eco_repaired.odb
 # Mend M1 notches over cells' V0 cuts
 # The router widened two pins' M1 on one side above and below a cut on the
 # release's top, which broke V0.M1.AUX.3 at sign-off (run release-1.0).
-# Each notched net is routed again with its neighbours, and a cell whose
-# notch stays moves by up to four sites.
+# Each notched cell moves by a site, with the cells that abut it on that
+# side, and their nets are routed again.
 source flow/m1_notch.tcl
 set notches [mend_m1_notches $eco_route_args $build/notch_check.rpt]
 gate m1_notches [expr {[llength $notches] == 0}] "[llength $notches] M1 notches over a cut remain"
