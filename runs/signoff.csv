@@ -1,16 +1,16 @@
 name,figure,value
-nba_slice,cell_area_um2,7039.66
+nba_slice,cell_area_um2,7057.57
 nba_slice,core_area_um2,29853.1
 nba_slice,die_area_um2,29853.1
 nba_slice,excepted_endpoints,2
 nba_slice,exceptions,4
-nba_slice,hold_slack_ns,0.007818
+nba_slice,hold_slack_ns,0.008248
 nba_slice,period_ns,0.6896
-nba_slice,power_mw,97.3721
-nba_slice,setup_slack_ns,0.011724
-nba_slice,synth_cells,39469
-nba_slice,timed_endpoints,36904
-nba_slice,wire_length_um,504042
+nba_slice,power_mw,98.0974
+nba_slice,setup_slack_ns,0.00857
+nba_slice,synth_cells,38983
+nba_slice,timed_endpoints,36908
+nba_slice,wire_length_um,510725
 nba_top,bench_dot_rate,0.9852
 nba_top,cell_area_um2,8733.19
 nba_top,core_area_um2,375394
