@@ -9,6 +9,7 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 ECO_HOOK := tools/eco.tcl
+ROUTE_PROCS := tools/route_procs.tcl
 # The layout tool's own commands under plain names, for every layout script
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
