@@ -26,7 +26,7 @@ help:
 	@echo "         cts-slice route-slice final-slice views-slice clean-slice"
 	@echo "         test-gates equiv-slice test-equiv-slice"
 	@echo "top:     synth-top floorplan-top grid-top scan-top place-top cts-top route-top"
-	@echo "         eco-top final-top flat-timing equiv-top test-equiv-top"
+	@echo "         eco-top mend-top final-top flat-timing equiv-top test-equiv-top"
 	@echo "checks:  scan-slice-check scan-top-check four-state-check four-state-netlist-check"
 	@echo "         rc-fit-slice rc-fit-top clock-report gate-check test-gate-check"
 	@echo "         stage-margins test-stage-margin test-memory-check test-m1-notch"

@@ -276,9 +276,9 @@ proc rule_marker_nets {report} {
 # router another way in. Where that leaves opens (the router then finds
 # more nets than tracks at a pin in the strip), the nets within half a
 # micron of each open are routed again, and so are the nets of any
-# design-rule marker and of any notch left, as often as tries allows. Each
-# try routes the nets of the tries before it as well. Returns the notches
-# that remain.
+# design-rule marker, as often as tries allows. A notch that a try brings
+# moves its cell in the same way, once. Each try routes the nets of the
+# tries before it as well. Returns the notches that remain.
 proc mend_m1_notches {route_args report {tries 12}} {
   set block [ord::get_db_block]
   set notches [find_m1_notches]
@@ -290,22 +290,25 @@ proc mend_m1_notches {route_args report {tries 12}} {
     puts [format "m1 notches: %s at (%.3f, %.3f) um on %s" $net_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] $cell]
   }
   set nets {}
-  foreach notch $notches {
-    set inst [notch_instance {*}$notch]
-    set net [$block findNet [lindex $notch 0]]
-    if {[lsearch -exact $nets $net] < 0} {
-      lappend nets $net
-    }
-    if {$inst ne ""} {
-      foreach moved_net [shift_by_site $inst] {
-        if {[lsearch -exact $nets $moved_net] < 0} {
-          lappend nets $moved_net
+  set moved {}
+  set try 0
+  while {$try < $tries} {
+    foreach notch $notches {
+      set more [list [$block findNet [lindex $notch 0]]]
+      set inst [notch_instance {*}$notch]
+      if {$inst ne "" && [lsearch -exact $moved $inst] < 0} {
+        lappend moved $inst
+        lappend more {*}[shift_by_site $inst]
+      }
+      foreach net $more {
+        if {[lsearch -exact $nets $net] < 0} {
+          lappend nets $net
         }
       }
     }
-  }
-  set try 0
-  while {[llength $nets] > 0 && $try < $tries} {
+    if {[llength $nets] == 0} {
+      break
+    }
     incr try
     set markers [reroute_nets $nets $route_args]
     set opens [wiring_open_points]
@@ -316,7 +319,7 @@ proc mend_m1_notches {route_args report {tries 12}} {
     if {[llength $notches] == 0 && [llength $opens] == 0 && [llength $marked] == 0} {
       break
     }
-    set more [concat [lmap notch $notches {$block findNet [lindex $notch 0]}] $marked]
+    set more $marked
     if {[llength $opens] > 0} {
       lappend more {*}[nets_near $opens 500]
     }

@@ -5,7 +5,7 @@ TOP_SDC ?= constraints/nba_top_func.sdc
 TOP_VIEWS := $(TOP_DIR)/slice
 
 .PHONY: slice-views-top synth-top floorplan-top grid-top scan-top place-top cts-top \
-	route-top eco-top final-top clean-top test-gates-top
+	route-top eco-top mend-top final-top clean-top test-gates-top
 
 # Top sources
 # The slice is hardened, so its RTL stays out and synthesis links its view.
@@ -38,7 +38,8 @@ $(TOP_VIEWS)/nba_slice.lef $(TOP_VIEWS)/nba_slice_slow.lib $(TOP_VIEWS)/nba_slic
 # Synthesis reads the set-up through a small file that adds the slice's views
 # to the macro lists.
 TOP_ENV = DESIGN=nba_top RESULT_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) THREADS=$(THREADS) \
-	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) ECO_HOOK=$(ECO_HOOK)
+	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) ECO_HOOK=$(ECO_HOOK) \
+	ROUTE_PROCS=$(ROUTE_PROCS)
 
 synth-top: $(TOP_DIR)/synth.v
 
@@ -83,8 +84,9 @@ $(eval $(call top_stage,scan,grid.odb,flow/top/scan.tcl))
 $(eval $(call top_stage,place,scan.odb,flow/top/place.tcl flow/top/stitch.tcl $(TOP_SDC)))
 $(eval $(call top_stage,cts,place.odb,$(TOP_TREE_SCRIPT) flow/clock_arrivals.tcl $(TOP_SDC)))
 $(eval $(call top_stage,route,cts.odb,flow/top/route.tcl $(TOP_SDC)))
-$(eval $(call top_stage,eco,route.odb,flow/top/eco.tcl $(ECO_HOOK) flow/m1_notch.tcl flow/hold_vt.tcl $(TOP_SDC)))
-$(eval $(call top_stage,final,eco.odb,flow/top/final.tcl $(TOP_SDC)))
+$(eval $(call top_stage,eco,route.odb,flow/top/eco.tcl $(ECO_HOOK) $(TOP_SDC)))
+$(eval $(call top_stage,mend,eco.odb,flow/top/mend.tcl $(ROUTE_PROCS) flow/m1_notch.tcl flow/hold_vt.tcl $(TOP_SDC)))
+$(eval $(call top_stage,final,mend.odb,flow/top/final.tcl $(TOP_SDC)))
 
 # Gate test
 # The place stage must stop on a constraint that names a port the top lacks.
@@ -140,6 +142,7 @@ place-top: $(TOP_DIR)/place.odb $(TOP_DIR)/placed.png
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
 eco-top: $(TOP_DIR)/eco.odb
+mend-top: $(TOP_DIR)/mend.odb
 final-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 
 clean-top:

@@ -3,7 +3,7 @@
 set corners_used {ss ff}
 source flow/top/setup.tcl
 source flow/common.tcl
-read_db $build/eco.odb
+read_db $build/mend.odb
 set ::clock_tree_built 1
 read_checked_sdc $sdc_file
 check_constraints
