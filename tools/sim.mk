@@ -64,18 +64,21 @@ test-four-state-check: $(TOP_ALL_RTL) $(RESET_BENCH)
 
 # Routed top with its slices
 # Both netlists are copied for the simulator, and the top's eight slices
-# share the one slice module.
+# share the one slice module. Each check copies them into a folder of its
+# own, because make -j runs the checks side by side and one read the other's
+# half-written copy.
 TOP_SIM_NETLIST ?= build/nba_top/final.v
 SLICE_SIM_NETLIST ?= $(SLICE_DIR)/final.v
 TOP_SHIFT_SDC := constraints/nba_top_shift.sdc
-TOP_SIM_FILES = $(MACRO_MODELS) $(SIM_DIR)/top_netlist.v $(SIM_DIR)/slice_netlist.v
+NETLIST_DIR = $(SIM_DIR)/$@
+TOP_SIM_FILES = $(MACRO_MODELS) $(NETLIST_DIR)/top_netlist.v $(NETLIST_DIR)/slice_netlist.v
 
 .PHONY: scan-top-check test-scan-top-check four-state-netlist-check test-four-state-netlist-check
 
 define copy_top_netlists
-	@mkdir -p $(SIM_DIR)
-	python3 scripts/sim_netlist.py $(TOP_SIM_NETLIST) $(SIM_DIR)/top_netlist.v
-	python3 scripts/sim_netlist.py $(SLICE_SIM_NETLIST) $(SIM_DIR)/slice_netlist.v
+	@mkdir -p $(NETLIST_DIR)
+	python3 scripts/sim_netlist.py $(TOP_SIM_NETLIST) $(NETLIST_DIR)/top_netlist.v
+	python3 scripts/sim_netlist.py $(SLICE_SIM_NETLIST) $(NETLIST_DIR)/slice_netlist.v
 endef
 
 # Scan shift through the top's chains
@@ -83,11 +86,11 @@ endef
 # period is read from the top's shift constraints.
 SCAN_TOP_BROKEN_FLOP ?= 5000
 SCAN_TOP_TRACE = python3 scripts/scan_chains.py --top nba_top --sdc $(TOP_SHIFT_SDC)
-SCAN_TOP_RUN = $(GATE_SIM) --top scan_shift_tb -f $(SIM_DIR)/scan_chains.f
+SCAN_TOP_RUN = $(GATE_SIM) --top scan_shift_tb -f $(NETLIST_DIR)/scan_chains.f
 
 scan-top-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(SCAN_BENCH) scripts/sim_netlist.py scripts/scan_chains.py
 	$(copy_top_netlists)
-	$(SCAN_TOP_TRACE) $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --options $(SIM_DIR)/scan_chains.f
+	$(SCAN_TOP_TRACE) $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --options $(NETLIST_DIR)/scan_chains.f
 	$(SCAN_TOP_RUN) $(TOP_SIM_FILES) $(SCAN_BENCH) 2>&1 | tee $(SIM_DIR)/scan_top.log
 
 # Broken top chain
@@ -95,9 +98,9 @@ scan-top-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(SCAN_BENCH) scripts/si
 # that chain, and the bench, given the intact lengths, must fail.
 test-scan-top-check: $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) $(SCAN_BENCH) scripts/sim_netlist.py scripts/scan_chains.py
 	$(copy_top_netlists)
-	$(SCAN_TOP_TRACE) $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --options $(SIM_DIR)/scan_chains.f
-	python3 scripts/sim_netlist.py $(TOP_SIM_NETLIST) $(SIM_DIR)/top_netlist.v --tie-scan-input $(SCAN_TOP_BROKEN_FLOP)
-	! $(SCAN_TOP_TRACE) $(SIM_DIR)/top_netlist.v $(SLICE_SIM_NETLIST) --options $(SIM_DIR)/scan_broken.f \
+	$(SCAN_TOP_TRACE) $(TOP_SIM_NETLIST) $(SLICE_SIM_NETLIST) --options $(NETLIST_DIR)/scan_chains.f
+	python3 scripts/sim_netlist.py $(TOP_SIM_NETLIST) $(NETLIST_DIR)/top_netlist.v --tie-scan-input $(SCAN_TOP_BROKEN_FLOP)
+	! $(SCAN_TOP_TRACE) $(NETLIST_DIR)/top_netlist.v $(SLICE_SIM_NETLIST) --options $(NETLIST_DIR)/scan_broken.f \
 	  > $(SIM_DIR)/scan_top_trace_broken.log 2>&1
 	grep "scan_chains: FAIL: .*no scan path" $(SIM_DIR)/scan_top_trace_broken.log
 	! $(SCAN_TOP_RUN) $(TOP_SIM_FILES) $(SCAN_BENCH) > $(SIM_DIR)/scan_top_broken.log 2>&1
