@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - rtl-mend-layout
+     - both
+     - both levels of the mended RTL to GDS in the working build with loose flow rows, five passes: slice output loads, credit count copy, M1 notch mend in a stage of its own
+     - slice +8.6, top +7.5 (flow, extracted)
+     - 0.0
+     - slice +8.3, top +3.0 (flow)
+     -
+     - 0
+     - slice 7,058
+     - rtl-mend-layout.rst
    * - release-1.1
      - both
      - whole sign-off of both levels from a clean clone (commit 96d3c81): slice PASS, top PASS
