@@ -116,8 +116,8 @@ resolved and sources no helper file. Its port delays count from the clock edge
 at the block's ``core_clk`` pin, and its header lists the clock arrival inside
 the block that each budget includes. That arrival differs by corner, so
 there is one file for each mode and corner. A plain number cannot carry the
-clock-path credit of every path, so some outputs read up to 25 ps less
-slack in these files than in the block's own constraints (41.5 ps is the
+clock-path credit of every path, so some ports read up to 17.9 ps less
+slack in these files than in the block's own constraints (45.2 ps is the
 least left). The Liberty views leave out the reset synchronizers' maximum
 delay and hold exceptions, which name pins inside the block: apply them
 again on ``core_rst_n`` and ``cfg_rst_n`` in your constraints.
@@ -140,9 +140,9 @@ Clocks
 Drive ``core_clk`` at 689.6 ps. In shift mode the tester drives the same pin as
 ``scan_clk`` at 10 ns. No other clock enters the block. The top's Liberty view
 gives the clock latency from the ``core_clk`` pin, which your tree must balance
-against. In the views of releases 1.0 and 1.1 the tree reaches the top's sinks
-545.1 to 683.6 ps after the pin at SS, 406.2 to 524.0 ps at typical and
-327.1 to 432.7 ps at FF (zero input slew).
+against. In the views of release 1.2 the tree reaches the top's sinks
+571.5 to 673.0 ps after the pin at SS, 432.0 to 517.6 ps at typical and
+352.3 to 429.9 ps at FF (zero input slew, rising edge).
 
 The register block runs on ``cfg_clk``, which the block makes by passing every
 second ``core_clk`` pulse through a clock gate. The AXI4-Lite port is timed
@@ -289,8 +289,9 @@ What was not checked
 - Every figure through an SRAM rests on the kit's typical-only macro model
   and is an estimate, in every corner's Liberty view as well.
 - ``make view-check`` places the top's views in a larger die and compares
-  them with flat timing at 35 figures over 18 ports: within 2.34 ps at SS
-  and 1.22 ps at FF, against 5 ps allowed (``runs/views-check.rst``). The
+  them with flat timing at 35 figures over 18 ports: within 4.48 ps at SS
+  and 3.42 ps at FF in release 1.2, against 5 ps allowed
+  (``runs/views-check.rst``, ``runs/release-1.2.rst``). The
   typical views, shift mode, pin access and the GDS against the LEF were
   not compared. Registers meant for the notch must be placed by hand,
   because the placer counts the block's whole bounding box as occupied.
