@@ -72,6 +72,17 @@ Changes after the freeze
        loop from a slice's ``ring_tx_valid`` through its stop into its own
        ``ring_tx_ready`` missed setup by 10.6 ps, and it was the flow's last
        miss of run top-route-3
+   * - 543292b, b971fa7
+     - the row stager counts a credit as outstanding from the edge after
+       the one that drives it (from ``credit_q``, the copy off the pin)
+     - a beat without credit sampled at the edge that drives a credit was
+       taken as a row beat; the ``credit_edge`` tests of both benches fail
+       without the change
+   * - 543292b
+     - the register block's start detector loads the start request during
+       a core reset, so a request that meets a core reset never starts
+     - a START that met a one-cycle core reset set ERROR.ABORT and then
+       ran; the top bench's ``start_reset`` test fails without the change
 
 The change touches the top only, and the slice is unchanged. The slice pops
 a chunk only while it holds one, and its own RTL check holds that it never
@@ -79,3 +90,7 @@ holds one while it offers pass, so every pop is still an inject outside
 hold and reset. The top bench passes all nine runs (dot rate 0.9852), the
 routed top is proved equal to the changed RTL, and the mutant check at the
 top still passes.
+
+The two mends of release 1.2 were laid out with both levels again (runs
+rtl-mend-layout and release-1.2). Both routed levels are proved equal to
+the mended RTL, and both benches pass every run, the new ones included.
