@@ -18,6 +18,16 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - release-1.2-repeat
+     - both
+     - release 1.2 again on a second machine (commit b48e2c5, documents only since 572a320), then both levels at the release bars: slice PASS, top PASS
+     - slice +8.57, top +10.60
+     - 0.0
+     - slice +8.25, top +2.88 (shift FF)
+     -
+     - 0
+     - slice 7,058, top 8,733
+     - release-1.2.rst
    * - release-1.2
      - both
      - whole sign-off of both levels from a clean clone (commit 572a320): slice PASS, top PASS

@@ -17,7 +17,8 @@ gives each check its own copy, and this run started afresh.
 ran in the working build, whose final slice and top netlists and DEF files
 equal this run's byte for byte. ``make rc-fit-slice`` ran there as well.
 ``make stage-margins`` ran in this run's clone afterwards. ``signoff run
---release`` was not run for this release.
+--release`` was not run in this run; both levels passed it on the same
+layouts in run release-1.2-repeat (below).
 
 Verdicts
 --------
@@ -52,7 +53,7 @@ Verdicts
    * - flat timing
      - func SS setup +6.9 ps, func FF hold +3.3 ps, shift FF hold +3.1 ps
    * - ``make rc-fit-top``
-     - PASS: every layer within 10% (M6 +3.4%, M4 -4.8%), global-route
+     - PASS: every layer within 10% (widest M3 -5.9%, M5 -4.9%), global-route
        WNS 9.6 ps from extraction (-28.6 against -19.0 ps)
    * - SLVT share of the top's final layout
      - 23.13% (PASS)
@@ -143,3 +144,43 @@ What this release leaves open
 The rows of ``signoff/pending`` are the top's clock-tree and global-route
 setup gates and the slice's clock-tree hold gate, each at its figure in
 this run. The README lists the other open items.
+
+Repeat on a second machine
+--------------------------
+
+Run release-1.2-repeat is one ``make signoff THREADS=8`` in a clean work
+tree of commit b48e2c5, which differs from 572a320 only in documents,
+with ``build/`` empty, on a second 48 GB machine of the same kind with a
+40 GB swap file and ``signoff`` 1.6d, started at 02:24 UTC and ended with
+the top's verdict at 03:55. Every figure in the tables above came out the
+same: SIGNOFF PASS at the slice (29 passed) and at the top (31 passed),
+with setup +8.57 ps and hold +8.25 ps at the slice and setup +10.60 ps,
+hold +3.25 ps (func FF) and +2.88 ps (shift FF) at the top; every flow
+gate at the same figure; SLVT 17.16% and 23.13% on the final layouts;
+both equivalence jobs of each level exit 0; scan shift, the four-state
+checks and flat timing pass. The final layouts it wrote are::
+
+  build/nba_slice/final.def sha256=64429a05b6a03dbb802da0f56dda71665ec4e794bad207cd02e5a0ff1a44e6de
+  build/nba_slice/final.v   sha256=728695d3cd871c6674f2c9547ee8306f409294dead32d85ed723eeabdf5ccd6e
+  build/nba_top/final.def   sha256=7d0f0fbe33404082b60110589af48a42bcdda58bccad5f5e6252efda0a1a05f7
+  build/nba_top/final.v     sha256=bb1b4a334a073753785ea2876304e243607ce7ab53487a0848d5f8c4fe62f79b
+
+``make rc-fit-slice`` on the same tree gave every layer within 3.9% and
+the global-route WNS 3.0 ps from extraction; ``make rc-fit-top`` in the
+run gave every layer within 5.9% (M3 -5.9%, M5 -4.9%, M4 -4.8%) and
+9.6 ps.
+
+After it, on the same databases, each with an output folder of its own
+(the slice's from 03:56 to 04:13 UTC, the top's from 04:39 to 05:52, the
+memory check passing before it with 49.9 GB of memory and 42.9 GB of swap
+free)::
+
+  signoff run signoff/nba_slice.toml --release --out build/signoff/release_slice
+  SIGNOFF PASS nba_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  signoff run signoff/nba_top.toml --release -j 12 --out build/signoff/release_top
+  SIGNOFF PASS nba_top: 31 passed; not applicable: frozen, antenna, faults
+
+The test command, ``.ci/run`` in a clean clone of b48e2c5 with an empty
+HOME and only the system's PATH, passed in 41 minutes (03:56 to 04:37
+UTC), beside the slice's release run.
