@@ -51,19 +51,33 @@ ci-equiv: ci-flow ci-early ci-checks
 # Whole sign-off of every level, outside CI
 # Each level is rebuilt to GDS and judged whole. The top is judged with the
 # slice's views and needs the slice's run to pass, so its own run comes
-# last; its layout and checks run beside the slice's sign-off. The top's
-# run needs about 57 GB of memory and swap, so the machine is checked
-# before any work starts and again before that run.
+# last; its layout and checks run beside the slice's sign-off. Each part is
+# checked for memory and swap before it starts, against its own need: the
+# layouts and the slice's sign-off peaked at 23.7 GB, and the top's whole
+# run needs about 57 GB, more than a 48 GB machine holds without swap.
+# Where memory and swap are short and make runs as root, the check adds a
+# swap file of the shortfall plus 8 GB at SWAP_FILE for that part, and
+# removes it after; with SWAP_FILE empty it only stops with its message.
+LAYOUT_SIGNOFF_GB := 26
 TOP_SIGNOFF_GB := 57
-MEMORY_CHECK = python3 scripts/check_memory.py --need-gb $(TOP_SIGNOFF_GB) --run "the top's whole sign-off run"
+SWAP_FILE ?= /var/tmp/nba-signoff.swap
+CHECK_MEMORY := python3 scripts/check_memory.py
+LAYOUT_MEMORY_CHECK = $(CHECK_MEMORY) --need-gb $(LAYOUT_SIGNOFF_GB) --run "the layouts and the slice's sign-off" \
+  $(if $(SWAP_FILE),--add-swap $(SWAP_FILE))
+TOP_MEMORY_CHECK = $(CHECK_MEMORY) --need-gb $(TOP_SIGNOFF_GB) --run "the top's whole sign-off run" \
+  $(if $(SWAP_FILE),--add-swap $(SWAP_FILE))
+REMOVE_SWAP = $(if $(SWAP_FILE),$(CHECK_MEMORY) --remove-swap $(SWAP_FILE),true)
 
-.PHONY: signoff signoff-slice signoff-top-layout test-memory-check
+.PHONY: signoff signoff-slice signoff-top-layout signoff-top test-memory-check
 signoff:
-	$(MEMORY_CHECK)
-	$(MAKE) final-slice views-slice
-	$(MAKE) -j2 signoff-slice signoff-top-layout
-	$(MEMORY_CHECK)
-	$(SIGNOFF) run signoff/nba_top.toml -j 12
+	$(LAYOUT_MEMORY_CHECK)
+	status=0; $(MAKE) final-slice views-slice && $(MAKE) -j2 signoff-slice signoff-top-layout || status=$$?; \
+	  $(REMOVE_SWAP); exit $$status
+	$(MAKE) signoff-top
+
+signoff-top:
+	$(TOP_MEMORY_CHECK)
+	status=0; $(SIGNOFF) run signoff/nba_top.toml -j 12 || status=$$?; $(REMOVE_SWAP); exit $$status
 
 signoff-slice:
 	$(SIGNOFF) run signoff/nba_slice.toml
@@ -85,10 +99,14 @@ vt-share-slice: $(SLICE_DIR)/final.odb scripts/vt_share.py
 vt-share-top: $(TOP_DIR)/final.def scripts/vt_share.py
 	python3 scripts/vt_share.py $(TOP_DIR)/final.def
 
-# The check must stop on a machine without swap.
+# The check must stop on a machine without swap, and where it can't add
+# the swap that it is short of.
 test-memory-check:
-	! $(MEMORY_CHECK) --meminfo tests/cases/memory/meminfo_small >/dev/null 2>&1 && \
-	  echo "test-memory-check: the check stopped on a machine without swap as expected"
+	! $(CHECK_MEMORY) --need-gb $(TOP_SIGNOFF_GB) --run test --meminfo tests/cases/memory/meminfo_small >/dev/null 2>&1
+	! $(CHECK_MEMORY) --need-gb $(TOP_SIGNOFF_GB) --run test --meminfo tests/cases/memory/meminfo_small \
+	  --add-swap /proc/nba-no-such-folder/nba.swap > build/test-memory-check.log 2>&1
+	grep -q "could not add swap" build/test-memory-check.log
+	@echo "test-memory-check: the check stopped on a machine without swap, and where it could not add swap, as expected"
 
 # Pictures for the documents
 # The committed pictures in doc/images are made here from the flow's own.
