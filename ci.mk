@@ -53,12 +53,15 @@ ci-equiv: ci-flow ci-early ci-checks
 # slice's views and needs the slice's run to pass, so its own run comes
 # last; its layout and checks run beside the slice's sign-off. Each part is
 # checked for memory and swap before it starts, against its own need: the
-# layouts and the slice's sign-off peaked at 23.7 GB, and the top's whole
-# run needs about 57 GB, more than a 48 GB machine holds without swap.
-# Where memory and swap are short and make runs as root, the check adds a
-# swap file of the shortfall plus 8 GB at SWAP_FILE for that part, and
-# removes it after; with SWAP_FILE empty it only stops with its message.
-LAYOUT_SIGNOFF_GB := 26
+# layouts and the slice's sign-off peaked at 26.0 GB, and the top's whole
+# run at 56.0 GB of memory and swap, its own process at 43.9 GB (run
+# signoff-memory, runs/signoff-memory.rst). At -j 4 without swap, the
+# top's run was killed with its own process at 46.3 GB. Where memory and
+# swap are short and make runs as root, the check adds a swap file of the
+# shortfall plus 8 GB at SWAP_FILE for that part, and removes it after,
+# passed or not; with SWAP_FILE empty, or where no swap can be added, it
+# stops with its message.
+LAYOUT_SIGNOFF_GB := 30
 TOP_SIGNOFF_GB := 57
 SWAP_FILE ?= /var/tmp/nba-signoff.swap
 CHECK_MEMORY := python3 scripts/check_memory.py

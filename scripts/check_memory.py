@@ -67,7 +67,7 @@ def add_swap(path, size_gb):
     if spare < size_gb + 10:
         raise OSError(f"{folder} has {spare:.0f} GB of free disk, and a {size_gb} GB swap file needs 10 GB more than that")
     try:
-        run(["fallocate", "-l", f"{size_gb}G", path])
+        run(["fallocate", "-l", f"{size_gb}GB", path])
         os.chmod(path, 0o600)
         run(["mkswap", path])
         run(["swapon", path])
