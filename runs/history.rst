@@ -192,4 +192,6 @@ Sign-off memory
 A whole sign-off run of the top took 1 h 34 min and 1 h 50 min with
 ``-j 12`` and needed about 57 GB of memory and swap (run top-signoff-3). The
 first attempt was killed by the machine for memory at 25 minutes, and the
-later runs passed once a 40 GB swap file had been added.
+later runs passed once a 40 GB swap file had been added. What ``make signoff`` needs
+now, and the swap that it adds for the top's run, are in
+``runs/signoff-memory.rst``.

@@ -18,6 +18,26 @@ routing's, DRC the router's violation count. Area is standard-cell area in um2.
      - DRC
      - Area
      - Record
+   * - signoff-memory
+     - both
+     - make signoff from a clean clone of commit e166989 on a 48 GB machine without swap, the check adding a swap file for the top's run: slice PASS, top PASS; peaks 26.0 GB (layouts) and 56.0 GB of memory and swap (top's run)
+     - slice +8.57, top +10.60
+     - 0.0
+     - slice +8.25, top +2.88 (shift FF)
+     -
+     - 0
+     - slice 7,058, top 8,733
+     - signoff-memory.rst
+   * - memory-probe
+     - top
+     - the top's whole sign-off at -j 4 without swap on release 1.2's layouts: killed by the kernel at 46.3 GB after power had passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff-memory.rst
    * - release-1.2-repeat
      - both
      - release 1.2 again on a second machine (commit b48e2c5, documents only since 572a320), then both levels at the release bars: slice PASS, top PASS
